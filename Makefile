@@ -1,0 +1,5 @@
+# griselinia-rfe build
+.PHONY: all
+all: signoff
+
+include $(sort $(wildcard mk/*.mk))

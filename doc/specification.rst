@@ -1,0 +1,273 @@
+Griselinia-RFE specification
+============================
+
+Griselinia-RFE (``rfe``) is the pattern and trapezoid fill engine of the
+printer controller. It renders one colorant plane of one 16-line band at a time
+into a band buffer, while the video formatter drains the other buffer. The
+display-list interpreter sends trapezoids and pattern loads as 128-bit words on
+the command link. Edge steppers turn each trapezoid into one span per line, a
+splitter cuts each span into 64-pixel words, the pattern and halftone aligners
+add the pattern (P) and mask (S) bits of each word, and the write path reads
+the destination word (D), applies the ROP3 code and writes it back. The drain
+sends finished bands to the formatter on the video link. Registers on their own
+clock give control, status, interrupts and counters.
+
+The block is implemented flat on IHP SG13G2 at 115.2 MHz (8.68 ns) with ten
+SRAM macros. The ports, commands and registers are specified in the chapter
+Interface, which is the reference for verification.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 8.68 ns (func), 50 ns (shift)
+     - command and video links, rendering, drain, register file
+   * - ``clk_reg``
+     - 50 ns
+     - register port side of the register bridge
+
+The clocks are asynchronous. The only crossings are the register handshake
+(request and acknowledge synchronized, payload held stable), the interrupt
+level, and the resets. The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0)
+and ``shift`` (``test_mode`` 1, ``scan_en`` 1, both clocks at 50 ns).
+
+Clock gating uses ``rfe_clock_gate`` around ``sg13g2_slgcp_1``, with
+``scan_en`` on its test enable. Gated groups are each stepper, the aligners,
+the drain FIFO, the pair registers and the register file. In shift mode the
+reset synchronizers are bypassed and the SRAM enables are held low.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``rfe_cmd_in``
+     - Skid buffer on the command link, two-word trapezoid assembly, command
+       decode, framing errors, the load barrier and band sequencing
+   * - ``rfe_stepper`` (``NUM_STEPPERS`` copies)
+     - Setup (band clipping by sequential multiply and remainder), then one
+       span per cycle and an end marker per trapezoid
+   * - ``rfe_span_order``
+     - Hands trapezoids to steppers in turn and returns their spans in command
+       order
+   * - ``rfe_span_split``
+     - Cuts spans into 64-pixel words with an edge mask, one word per cycle
+   * - ``rfe_pattern``
+     - Brush registers and the 64x64 tile SRAM, P for each word
+   * - ``rfe_halftone``
+     - The 256x64 mask SRAM, S for each word
+   * - ``rfe_issue``
+     - Bank mapping, read-after-write and bank interlock, drain slots, clear
+       pass
+   * - ``rfe_band``
+     - Eight 512x64 banks in four pairs, with per-bank address registers and
+       per-pair read-data and write-data registers
+   * - ``rfe_rop``
+     - Pair read mux, ROP3 and edge merge
+   * - ``rfe_drain``
+     - Buffer ownership, raster-order read in drain slots, clear after read,
+       output FIFO and video link
+   * - ``rfe_reg_bridge``
+     - ``clk_reg`` side of the register port and the handshake into
+       ``clk_core``
+   * - ``rfe_regs``
+     - Control, status, interrupts, error capture and counters
+   * - wrappers
+     - ``rfe_sram_512x64``, ``rfe_sram_256x64``, ``rfe_sram_64x64``,
+       ``rfe_clock_gate``, ``rfe_sync``, ``rfe_reset_sync``
+
+Data flow
+---------
+
+Command input
+~~~~~~~~~~~~~
+
+``rfe_cmd_in`` takes words through a two-entry skid buffer, so ``cmd_ready``
+is a register output. It holds a ``TRAP_TOP`` until its ``TRAP_EDGES``
+arrives, then offers the whole trapezoid to ``rfe_span_order``. The framing
+rules are those of the Interface chapter.
+
+A load waits until every earlier trapezoid has left the aligners (the load
+barrier), then goes to the aligners in one cycle. ``BAND_START`` waits until
+its buffer is free and the render pipeline is idle, then sets the band's top
+line and render buffer. ``BAND_END`` waits until the render pipeline is idle
+and no write is in flight, then hands the buffer to the drain. A waiting
+command holds back every later word.
+
+Steppers
+~~~~~~~~
+
+Setup clips the trapezoid to the band. The first line is max(T, Y), the last
+is min(T + H - 1, Y + 15) formed in 17 bits, and the trapezoid has no line in
+the band when H is 0 or the first line is after the last. The skipped line
+count k = first - T (16 bits) is multiplied by each slope in 16 cycles of shift
+and add, and the product is clamped to plus or minus 2^36 (2^20 pixels) before
+the edge is added. The starting tile row (first - ty) mod TH and mask row
+(first - my) mod MH come from a sequential remainder of 17 cycles. Setup thus
+takes about 20 cycles, which hides behind the other stepper's stepping.
+
+Stepping gives one line per cycle. The edge accumulators are signed 22.16
+(38 bits), and the accumulate, the row wrap compare and the select are the
+only logic in the loop. Rounding to pixels (ceil), clipping to 0 to 8,192 and
+the empty-span test are registered stages after the loop. Empty spans are not
+sent. Every trapezoid ends with an end marker, even one with no span.
+
+Span order and split
+~~~~~~~~~~~~~~~~~~~~
+
+``rfe_span_order`` gives trapezoids to the steppers in turn (0, 1, 0, 1 with
+two), and takes spans from the same stepper until its end marker, so spans
+leave in command order while the next stepper sets up. ``rfe_span_split``
+emits, for a span from x0 to x1 (exclusive), the words x0 / 64 to
+(x1 - 1) / 64 of its line, one per cycle, each with a 64-bit edge mask whose
+bit i is set when 64w + i lies in the span. End markers pass through.
+
+Aligners
+~~~~~~~~
+
+``rfe_pattern`` reads one tile row per span (on the span's first word) from
+the 64x64 tile SRAM and builds a 128-bit periodic copy of it, bit k being
+column k mod TW. Each word takes the 64-bit window that starts at its phase,
+(64w - tx) mod TW, which advances by 64 mod TW from one word to the next. The
+brush is held in registers, and a brush row repeated eight times and rotated by
+bx gives P directly. ``rfe_halftone`` does the same for the mask with the
+256x64 mask SRAM. The aligners stall with the word stream and may add a few
+cycles at the start of each span, but sustain one word per cycle within a
+span.
+
+Band memory mapping
+~~~~~~~~~~~~~~~~~~~
+
+A word address is a buffer bit b, a line l (0 to 15) and a word w (0 to 127).
+The bank is (w + l) mod 8 and the bank address is {b, l, w[6:3]}, so
+consecutive words of a span and the same word of consecutive lines lie in
+different banks. Banks 2p and 2p + 1 form pair p (0 to 3).
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+Each word is read, modified and written back in exactly six cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Placed in
+   * - e0
+     - word issued: bank address register loaded with the read address
+     - pair channel
+   * - e1
+     - SRAM read
+     - bank
+   * - e2
+     - read data registered after the pair's 2:1 mux
+     - pair channel
+   * - e3
+     - 4:1 pair mux, ROP3, edge merge, result register
+     - spine
+   * - e4
+     - write-data register of the pair, address register loaded with the
+       write address
+     - pair channel
+   * - e5
+     - SRAM write
+     - bank
+
+A word issued at edge t is read at t + 1 and written at t + 5. A new word is
+held back a cycle while its address equals that of a word issued in the four
+cycles before, because its read would otherwise come before that write. It is
+also held back when its bank is written at its own read edge, that is when a
+word issued four cycles before went to the same bank. A word among the first
+four of a span can therefore lose one cycle to the previous span's write-back
+at a line boundary.
+
+Drain slots
+~~~~~~~~~~~
+
+While the drain owns a buffer, every fourth cycle is a drain slot in which no
+render word is issued. The drain uses a slot only when the slot four cycles
+before it was also withheld from render, so its first slot after a handoff is
+left empty. In a slot it reads one word and writes the clear value (0) to the
+word it read four cycles before. Render writes land four cycles after the read
+edge, so a drain slot never meets a render access: a long span sustains one
+word per cycle with the drain idle and three in four with the drain active.
+
+The drain issues a read only while its output FIFO has room for every read in
+flight, so formatter back-pressure stops the drain without losing words.
+
+Clear pass
+~~~~~~~~~~
+
+When ``rst_core_n`` is released, the clear pass writes 0 to all 512 addresses
+of the eight banks in parallel (512 cycles). ``cmd_ready`` stays low until it
+ends, so the first bands after any reset start blank.
+
+Buffer ownership
+~~~~~~~~~~~~~~~~
+
+Each buffer is free, rendering or draining. ``BAND_START`` takes a free buffer
+for rendering, ``BAND_END`` passes it to the drain once the last write has
+landed, and the drain frees it after clearing its last word. Render and drain
+never own one buffer together.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+The bridge uses a four-phase level handshake between the domains. The
+``clk_reg`` side registers the request's write flag, address and data into
+holding registers that have no reset, then raises its request level. The core
+side synchronizes the level with two flops, performs the access once on its
+rising edge, holds the read data in a holding register without reset, and
+raises its acknowledge level, which the ``clk_reg`` side synchronizes in turn
+before raising ``reg_ack``. Each side lowers its level after seeing the
+other's fall. ``rst_core_n`` is synchronized into ``clk_reg``: while it is
+seen asserted, an open request is ended with ``reg_ack`` and read data 0, and
+no new request is taken. After ``rst_reg_n`` the ``clk_reg`` side starts no
+access until it sees the core's acknowledge low.
+
+Number ranges
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - edges and slopes
+     - s16.16
+     - -32,768 to 32,767.99998 pixels
+   * - top line, band line Y
+     - unsigned 16
+     - 0 to 65,535
+   * - height
+     - unsigned 16
+     - 0 to 65,535
+   * - bottom line T + H - 1
+     - unsigned 17
+     - up to 131,069
+   * - skipped lines times slope
+     - s20.16, clamped
+     - plus or minus 2^20 pixels
+   * - stepping accumulator
+     - s22.16
+     - plus or minus 2^22 pixels
+   * - pixel bounds after clipping
+     - unsigned 14
+     - 0 to 8,192
+
+Size parameter
+--------------
+
+``NUM_STEPPERS`` sets the number of edge steppers, 1 to 3. It is chosen after
+the first synthesis to come nearest 31,000 instances (chapter Implementation).
