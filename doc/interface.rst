@@ -247,8 +247,10 @@ value. P and S are:
      - S = mask row ((y - my) mod MH), column ((x - mx) mod MW), with the mask
        geometry (MW, MH, mx, my)
 
-Tile widths and heights are 1 to 64, mask widths 1 to 64 and mask heights 1 to
-256. An origin gives the phase of the tile within its own width and height, so
+Here y is the page line, up to 65,550 in a band that starts at 65,535, and
+is never wrapped to 16 bits. Tile widths and heights are 1 to 64, mask widths
+1 to 64 and mask heights 1 to 256. Row bits at columns at or above the width
+are ignored, and loaded rows are kept when a geometry is loaded. An origin gives the phase of the tile within its own width and height, so
 it must be less than the width and the height.
 
 Errors
@@ -284,7 +286,14 @@ A word that cannot be used is dropped, counted and recorded in
      - the word is dropped and the geometry keeps its old value
 
 Cause 2 drops the first word and not the second, so that a lost second word
-never joins two trapezoids and never hides a band command.
+never joins two trapezoids and never hides a band command. When the new word
+is itself in error (a reserved opcode, say), two errors are counted, cause 2
+first, and ``ERROR_INFO`` shows the second. Cause 4 is found when
+``TRAP_EDGES`` completes the trapezoid, so it records opcode 0x2.
+
+``TRAP_COUNT`` counts every trapezoid accepted while a band is open, with a
+height of 0 or no line in the band included. ``WORD_COUNT`` counts every word
+of every non-empty clipped span, whether or not the rop3 code changes it.
 
 Video link
 ----------
