@@ -301,7 +301,14 @@ Video link
 ``vid_valid`` rises when a drained word is available, and each word is held
 until ``vid_ready`` takes it. The formatter may hold ``vid_ready`` low for any
 time, and the drain then stops reading; rendering into the other buffer goes
-on. ``CONTROL.HOLD_VID`` holds ``vid_valid`` low.
+on. ``CONTROL.HOLD_VID`` stops the drain from presenting a new word. A word
+already presented stays valid until it is taken, as the link rule requires.
+
+``BAND_DONE`` is set, and the buffer becomes free, when the drain has cleared
+the buffer's last word. Up to five of the band's last words, the one with
+``vid_last`` among them, may then still wait in the output FIFO behind a
+stalled formatter. The next band's words follow the last word of a band with
+no gap.
 
 Register port
 -------------
@@ -342,8 +349,8 @@ Registers
      - ``CONTROL``
      - RW
      - 0
-     - [0] ``HOLD_CMD`` holds ``cmd_ready`` low; [1] ``HOLD_VID`` holds
-       ``vid_valid`` low
+     - [0] ``HOLD_CMD`` holds ``cmd_ready`` low; [1] ``HOLD_VID`` stops
+       new video words
    * - 0x0008
      - ``STATUS``
      - RO
