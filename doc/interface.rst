@@ -393,8 +393,9 @@ Registers
 
 When a bit of ``IRQ_STATUS`` is set by the core in the same cycle as a write
 of 1 clears it, the set wins. ``reg_irq`` is high while any bit of
-``IRQ_STATUS`` is high together with its bit of ``IRQ_ENABLE``, delayed by the
-crossing into ``clk_reg`` (at most three ``clk_reg`` cycles).
+``IRQ_STATUS`` is high together with its bit of ``IRQ_ENABLE``, delayed by
+one ``clk_core`` cycle and the crossing into ``clk_reg`` (at most three
+``clk_reg`` cycles).
 
 Resets
 ------
@@ -432,6 +433,10 @@ bypassed.
      - everything
      - as both rows above
 
+The requester must lower ``reg_req`` while ``rst_reg_n`` is asserted. A
+request still high after the release is taken as a new one once the core's
+acknowledge is seen low.
+
 The minimum lengths come from the register handshake. ``rst_core_n`` must be
 seen by the register side at one ``clk_reg`` edge while it is still asserted,
 so that an open request is withdrawn before the core leaves reset. Otherwise
@@ -439,7 +444,11 @@ the core could take that request as a new one after the release. Two
 ``clk_reg`` periods cover one edge with margin for the reset's own tree.
 ``rst_reg_n`` must likewise be seen at a ``clk_reg`` edge by the register
 side's synchronizers. The core pipeline, the links and the clear pass are reset
-asynchronously and need no more than the cells' own pulse width.
+asynchronously and need no more than the cells' own pulse width. These rules
+hold while ``clk_core`` runs more than twice as fast as ``clk_reg``, as it does
+in functional operation. After a core reset the core side needs four
+``clk_core`` edges to settle its request synchronizer, and the register side
+needs three ``clk_reg`` edges before it raises a new request.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``cmd_ready`` is low during ``rst_core_n`` and the clear pass, ``vid_valid`` is
