@@ -1,5 +1,5 @@
 module rfe #(
-  parameter int NUM_STEPPERS = 2
+  parameter int NUM_STEPPERS = 1
 ) (
   input  logic         clk_core,
   input  logic         clk_reg,

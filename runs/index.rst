@@ -1,0 +1,26 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Standard-cell area (um2)
+     - Record
+   * - r01
+     - c965234
+     - synthesis, NUM_STEPPERS 1 to 3
+     -
+     -
+     -
+     -
+     -
+     - 519,603 (1 stepper, ABC buffers included)
+     - r01_steppers.rst
