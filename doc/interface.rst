@@ -326,7 +326,8 @@ the core clock domain, and a read returns the value that the register held at
 one clock edge between the rise of ``reg_req`` and the rise of ``reg_ack``. An
 access takes about two ``clk_reg`` cycles and five ``clk_core`` cycles each way.
 
-Addresses are byte addresses of 32-bit registers. An address whose low two
+Addresses are byte addresses of 32-bit registers. Bits that no field
+occupies read 0 and ignore writes. An address whose low two
 bits are not 0, or that no register occupies, reads 0 and ignores writes.
 
 Registers

@@ -37,6 +37,41 @@ The clocks are asynchronous. The only crossings are the register handshake
 level, and the resets. The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0)
 and ``shift`` (``test_mode`` 1, ``scan_en`` 1, both clocks at 50 ns).
 
+The ``clk_core`` tree is built from ``sg13g2_buf_4`` and stronger buffers
+with its root near the spine. Its targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - insertion delay of every sink from the ``clk_core`` port
+     - at most 3.0 ns at every corner
+   * - register skew
+     - at most 0.6 ns at every corner
+   * - registers on port paths
+     - within 0.4 ns of the register mean at every corner
+   * - port register arrival
+     - 2.6 to 3.0 ns at the slow corner
+   * - SRAM clock lead over the pair's address and write-data registers
+     - 1.0 to 1.3 ns at the slow corner
+
+The ports are timed system-synchronously against the interpreter and the
+formatter, whose own trees are built to 3.0 ns. The port registers are
+therefore clocked just under 3.0 ns at the slow corner, and no earlier than
+2.6 ns, so that the block's launch and capture times match the neighbors'.
+With a mean of 2.0 ns instead, a video word launched at 2.0 ns with 0.5 ns to
+the pin would reach the formatter before its own 3.0 ns capture and fail hold,
+and a command input path of 4.5 ns would pass the block's budget but not the
+chip's. The port budgets count from the register mean as sign-off requires,
+and the lower limit on the arrival is checked by the project's own clock
+script.
+
+The SRAM clock pins form their own branch, which leads each pair's address and
+write-data registers by 1.0 to 1.3 ns at the slow corner. The lead gives the
+read path its margin (clock-to-output about 6.45 ns at the slow corner) and
+covers the SRAM data-in hold of about 1.05 ns without hold buffers.
+
 Clock gating uses ``rfe_clock_gate`` around ``sg13g2_slgcp_1``, with
 ``scan_en`` on its test enable. Gated groups are each stepper, the aligners,
 the drain FIFO, the pair registers and the register file. In shift mode the

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second time later by reading alone. Each
+finding below gives the failing case, its severity, the change made and the
+test or run that covers it. Findings R1 to R10 come from the first review and
+S1 to S3 from the second. Nothing in either review was simulated; the cover
+column names what has been run here since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tile or mask width that does not divide 64 takes one phase per span,
+       so a 24-pixel mask over x 0 to 191 draws words 1 and 2 at phase 0
+       instead of 16 and 8, and a 48 by 48 tile cannot be drawn.
+     - high
+     - Any width 1 to 64 in both aligners, with a 128-bit periodic copy of the
+       row and a window per word whose phase starts at (64w - origin) mod
+       width and steps by 64 mod width.
+     - COVER_R1
+   * - R2
+     - A brush, geometry or row load overtakes an earlier trapezoid, so about
+       2,040 of the 2,048 words of a long trapezoid use the next brush.
+     - high
+     - Every load waits until every earlier trapezoid has left the aligners.
+       Band end waits for idle steppers, empty queues and the last write.
+     - COVER_R2
+   * - R3
+     - The throughput figures fail by their own definition: a span's first
+       words can lose a cycle to the previous span's write-back, and a
+       65-word span across a slot boundary gives 747 permille.
+     - medium
+     - Both figures count whole four-cycle slot periods between a span's fifth
+       and last word, and the line-boundary conflict is specified.
+     - COVER_R3
+   * - R4
+     - A trapezoid clipped to no line produces no span, so span ordering waits
+       for it forever and band end never completes.
+     - high
+     - Every trapezoid ends with an end marker, even one with no span.
+     - COVER_R4
+   * - R5
+     - After ``rst_core_n`` the band memory holds whatever the SRAMs powered up
+       with, and the first bands send it to the formatter.
+     - high
+     - A clear pass writes 0 to every address of the eight banks after the
+       release, and ``cmd_ready`` stays low until it ends.
+     - COVER_R5
+   * - R6
+     - Legal extreme commands wrap the stepper arithmetic: top 0, height
+       65,535, left 100.0 with slope 4.0 and a band at line 8,192 give a left
+       edge of 32,868, which wraps in 16.16, and top 60,000 plus height 65,535
+       wraps in 16 bits.
+     - high
+     - The setup product saturates at plus or minus 2^20 pixels, the
+       accumulator is signed 22.16 and the bottom line is formed in 17 bits.
+     - COVER_R6
+   * - R7
+     - The second trapezoid word cannot be told from a command, so a core reset
+       between the two words decodes a slope as an opcode.
+     - medium
+     - Both trapezoid words carry an opcode, and a word out of position is
+       dropped and flagged.
+     - COVER_R7
+   * - R8
+     - About 5,000 scan flops are ``sg13g2_sdfrbpq_1`` and grow by three to
+       five sites each when the late kit bans that cell.
+     - medium
+     - The frozen design keeps the kit as released, the floorplan leaves row
+       room for the growth, and hold repair is kept small.
+     - not built yet: the late-kit ECO run
+   * - R9
+     - With a 0.8 ns SRAM clock lead and a write-data register 0.3 ns early,
+       data-in hold at the SRAM fails by 0.32 ns at the slow corner.
+     - medium
+     - The SRAM clock pins lead each pair's address and write-data registers by
+       1.0 to 1.3 ns at the slow corner.
+     - not built yet: the clock tree and its own clock script
+   * - R10
+     - Registers on port paths 0.55 ns from the register mean pass the skew
+       target but fail sign-off's port-register check.
+     - medium
+     - Registers on port paths lie within 0.4 ns of the register mean at every
+       corner.
+     - not built yet: the clock tree and its own clock script
+   * - S1
+     - A reset of one clock domain alone repeats or invents a register access:
+       with a toggle handshake idle at request = acknowledge = 1, a core reset
+       makes the core take the old request as new, and a register-side reset
+       makes it see a request nobody made. With a level handshake, a reset
+       that clears address and data while the core samples them writes the
+       wrong register.
+     - high
+     - A four-phase level handshake with payload registers that have no reset.
+       The core reset is synchronized into ``clk_reg`` and ends an open
+       request there. After a register-side reset no access starts until the
+       core's acknowledge is low. Both resets have a minimum length of 100 ns.
+     - COVER_S1
+   * - S2
+     - A lost second trapezoid word makes the next trapezoid's first word be
+       dropped as out of position, so its second word completes the earlier
+       trapezoid. A lost second word before band end drops the band end, and
+       the formatter waits forever.
+     - high
+     - A pending first word that is not followed by its second is dropped and
+       flagged, and the new word is decoded as usual. Only a second word
+       without a first is dropped itself.
+     - COVER_S2
+   * - S3
+     - Ports are timed against the block's own register mean, which may lie
+       well before the neighbors' 3.0 ns trees: at a mean of 2.0 ns, video
+       data reaches the formatter before its 3.0 ns capture and fails hold,
+       and a 4.5 ns command input path passes block sign-off but not the chip.
+     - high
+     - The port registers' clock arrival is built to just under 3.0 ns at the
+       slow corner, with a checked lower limit, and the ports are also timed
+       against outside clocks with 3.0 ns latency.
+     - not built yet: the clock tree; the rule is in the chapter Floorplan and
+       clocking

@@ -1,0 +1,248 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``rfe_tb``,
+written from the chapter Interface and the specification without reference to
+the RTL's internals. It instantiates ``rfe`` once, as ``dut``, with its default
+parameters, and it runs in Verilator (``--binary --timing``) once for each run
+in the table below. A run passes when its last line is ``BENCH PASS``. Every
+mismatch prints a line that starts with ``BENCH FAIL`` and gives the time, the
+``clk_core`` cycle and, for video, the band, line and word.
+
+Expected results come from two places. Most runs read the cases that the
+reference model's generator writes (one file each of command words, video words
+and register values per case, described in the chapter Reference model and test cases). The
+register, reset and workload runs build their own traffic and keep a small
+pixel model of the pixel rule (brush, tile, mask, ROP3 and clipping) beside it.
+The bench reads files and writes none.
+
+Testbench
+---------
+
+``clk_core`` runs at the period that ``+period_ns`` gives (8.68 ns) and
+``clk_reg`` at 50 ns, with a phase offset drawn from the seed. Inputs are driven
+at the falling edge of their own clock, so the block samples them half a cycle
+later with no race, and every random choice comes from a seeded generator of its
+own for each process. A run is therefore repeatable for a given ``+seed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Function
+   * - command source
+     - Sends the case's words in order on the command link with random gaps
+       (``+gap_pct``, ``+gap_max``, and now and then a gap of 50 to 400
+       cycles), and random data while ``cmd_valid`` is low. It logs the
+       ``clk_core`` cycle at which each word moves.
+   * - video sink
+     - Drives ``vid_ready`` at random (``+ready_pct``), with stalls of up to
+       ``+stall_max`` cycles started at ``+stall_permille`` per cycle, and
+       compares every word and ``vid_last`` with the expected stream.
+   * - register master
+     - Makes four-phase accesses on ``clk_reg`` after a random idle time, and
+       checks the data of every read. A poller reads ``ID``, ``ERROR_INFO`` and
+       the three counters during case traffic and checks that each count only
+       grows and never passes its final value.
+   * - clear monitor
+     - After every release of ``rst_core_n``, checks that ``cmd_ready`` stays
+       low for 513 to 528 ``clk_core`` cycles (two synchronizer cycles and the
+       512-cycle clear pass, with some margin for the skid register) and that
+       ``vid_valid`` stays low meanwhile.
+   * - port checker
+     - Assertions on the top ports only, listed below.
+   * - watchdog
+     - Ends the run with ``BENCH FAIL`` after ``+watchdog_us`` (10 ms of
+       simulated time by default). Each wait also fails on its own after
+       200,000 cycles without progress on the link it waits for.
+
+Before the first judged reset, the bench gives both resets one unjudged 100 ns
+pulse and runs four ``clk_reg`` cycles. From a random start state an internal
+reset net can start low, and a flop whose asynchronous reset is modelled on the
+falling edge then keeps its random value, so the pulse gives every internal
+reset net the falling edge that a real cell would not need. The port checker is
+armed only after it.
+
+Port checks
+~~~~~~~~~~~
+
+The assertions sample half a nanosecond after each falling edge of their clock,
+where every port is settled and holds what the next rising edge sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``a_vid_valid_hold``, ``a_vid_data_stable``
+     - ``vid_valid``, ``vid_data`` and ``vid_last`` hold until the word moves.
+   * - ``a_cmd_valid_hold``
+     - The bench's own command source keeps the same rule.
+   * - ``a_ack_after_req``, ``a_ack_falls_after_req``
+     - ``reg_ack`` rises only on a request and falls only after ``reg_req`` is
+       low, so no phantom access is acknowledged.
+   * - ``a_rdata_stable``, ``a_write_rdata_zero``
+     - ``reg_rdata`` holds while ``reg_ack`` is high and is 0 for a write.
+   * - ``a_req_hold``, ``a_req_after_ack_low``
+     - The bench's own register master keeps the handshake.
+   * - outputs in reset
+     - ``cmd_ready`` and ``vid_valid`` are low at every ``clk_core`` edge of
+       ``rst_core_n`` and 0.5 ns after it falls. ``reg_ack`` and ``reg_irq``
+       are likewise low during ``rst_reg_n``.
+   * - output timing
+     - Each output changes only at a rising edge of its own clock or at a
+       reset edge. Verilator has two states, so this stands in for the
+       four-state check that no output is unknown after reset.
+
+Runs
+----
+
+Every run resets before each case, with ``rst_core_n`` alone or with both
+resets, so each case also checks that the first bands after a reset are blank.
+The plusargs are those of the bench section of the design description, and
+``+period_ns=8.68`` is added last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Run
+     - Covers
+     - Findings
+   * - ``+test=cases`` with smoke, commands, rop_all and random_mix,
+       occasional stalls of up to 2,000 cycles
+     - Every command, every ROP3 code on all eight inputs, reserved bits set
+       at random, random mixed traffic.
+     -
+   * - ``+test=cases`` with brush_phase, tile_widths and mask_widths
+     - Brush phases, tile and mask widths 1, 7, 24, 48, 60 and 64 at several
+       origins, row wrap inside a band.
+     - R1
+   * - ``+test=cases`` with load_order, sloped and empty, occasional stalls
+     - Every load command between trapezoids that use the old state, sloped
+       edges, zero-height trapezoids and trapezoids clipped away above, below
+       and beside the band.
+     - R2, R4
+   * - ``+test=cases`` with extreme, overlap and workload, no gaps and
+       ``vid_ready`` always high
+     - Extreme slopes, heights and positions, band lines near 65,535,
+       overlapping spans and back-to-back trapezoids on one word inside the
+       interlock window, long spans at full rate.
+     - R6
+   * - ``+test=cases`` with the seven framing and command error cases
+     - Orphan ``TRAP_EDGES``, lost second words (before a trapezoid and before
+       ``BAND_END``), reserved opcodes, a trapezoid with no band, band
+       sequence errors, bad geometries, with ``ERROR_INFO`` and
+       ``IRQ_STATUS``.
+     - R7
+   * - ``+test=cases`` with handoff and random_mix, stalls of up to 6,000
+       cycles at 2 per 1,000 cycles
+     - Buffer handoff under long formatter back-pressure: rendering into the
+       other buffer goes on and a third ``BAND_START`` waits.
+     -
+   * - ``+test=cases`` with tile_widths, mask_widths and sloped, no gaps and
+       ``vid_ready`` always high
+     - The aligners at full rate, with a tile or mask row read at the start of
+       every span.
+     - R1
+   * - ``+test=regs``
+     - Reset values, ``STATUS`` during the clear pass and in each buffer state,
+       unmapped and misaligned addresses, writes to read-only registers,
+       120 random accesses against a shadow, ``HOLD_CMD`` and ``HOLD_VID``
+       (also toggled during a drain), ``BAND_DONE`` and ``CMD_ERROR`` with
+       RW1C and ``reg_irq`` within four ``clk_reg`` cycles, every error cause
+       with its opcode and count, and the count saturating at 65,535.
+     - R2, R7
+   * - ``+test=resets`` from a random start state (Verilator's random reset)
+     - Blank bands after the first reset. ``rst_core_n`` alone and both resets
+       in mid-traffic (random commands filling the banks), each followed by
+       blank bands, reset counters and an access in the first ``clk_reg``
+       cycle after the release. ``rst_reg_n`` alone four times during a
+       compared case, then an access in its first cycle. A core reset between
+       the two words of a trapezoid, with the following ``TRAP_EDGES``
+       dropped as cause 1.
+     - R5, R7
+   * - ``+test=resets`` with load_order, second seed
+     - The same resets from another random traffic state, with
+       ``rst_reg_n`` pulses during the load-order case.
+     - R2, R5
+   * - ``+test=reset_sweep``
+     - Each reset (core, register, both) asserted in every ``clk_core`` cycle
+       of a register transfer, at 100 ns. An access open at ``rst_core_n``
+       ends with ``reg_ack`` and reads 0 or the true value, a write is not
+       repeated after the core reset, an abandoned access is performed at most
+       once and no phantom access follows ``rst_reg_n``.
+     - R5
+   * - ``+test=workload``
+     - Sustained long spans with the drain idle and with the drain active,
+       tile and mask in use, and the two throughput figures.
+     - R3
+
+Every reset in these runs lasts the specification's minimum of 100 ns (up to
+300 ns for some ``rst_reg_n`` pulses during a case) and starts at a random
+point inside a ``clk_core`` cycle. Findings R8, R9 and R10 concern the late-kit
+ECO and the clock tree, and are covered by the flow's own runs, not by the
+testbench.
+
+Throughput figures
+------------------
+
+The specification counts a long span's rate over every whole four-cycle slot
+period between the fifth and the last word of each span of at least 64 words,
+with the formatter always ready. ``span_rate_permille`` is that rate with the
+drain active and ``span_rate_idle_permille`` the same with the drain idle,
+each as 1000 times words over cycles. The slot periods are not visible at the
+ports, so the workload measures the same quantity as a difference.
+
+Each measurement window sends two trapezoids of 16 lines each, starting on the
+first line of the open band, and then four ``BRUSH`` loads. The first trapezoid
+has spans of 69 + e words from pixel 344 (a span length that meets the
+line-boundary conflict), the second spans of 64 + e words from pixel 640. A
+load waits until every earlier trapezoid has left the aligners, so the last of
+the four loads moves on the command link a fixed number of cycles after the
+last word of the window has been issued. The window's length is the number of
+``clk_core`` cycles from the move of its first ``TRAP_TOP`` to the move of its
+last ``BRUSH``. Each figure compares a window with e = 0 and one with e = 48:
+
+  rate = 1000 x (W(48) - W(0)) / (C(48) - C(0))
+
+where W is the number of words rendered in the window (1,536 more for e = 48)
+and C its length in cycles. Both windows have the same spans in the same order
+with the same first and last banks, so setup, the first words of each span, the
+line-boundary conflict and the barrier latency cancel, and the difference holds
+only the 48 extra words in the middle of each of the 32 spans. Those words lie
+between the fifth and the last word of spans of at least 64 words, which is the
+part of a span that the specification counts. With the drain active, 48 words
+take a whole number of slot periods, so the slot phase at each span boundary is
+the same in both windows, and the bench also starts both active windows at the
+same phase of the drain's video words. The result is rounded to the nearest
+permille.
+
+The conditions are checked at the ports, and a window that breaks them fails
+the run instead of giving a figure. In the idle windows (band 0, before any band
+has been closed) no video word moves. In the active windows the formatter is
+always ready, video words move every fourth cycle from before the window starts,
+and at least a quarter of the window's cycles (less four) carry a video word.
+The second active window renders band 2 while buffer 1 drains, after
+``BAND_START`` has waited for buffer 0. The run also compares all three bands'
+video and the counters, so the figures come from traffic that was rendered
+correctly. Each window's own words and cycles are printed as notes.
+
+Every run prints ``FIGURE cycles`` with the number of ``clk_core`` cycles that
+it simulated.
+
+Not covered
+-----------
+
+The following are not checked by the testbench:
+
+- which of a set and a write-one-to-clear of the same ``IRQ_STATUS`` bit in
+  one ``clk_core`` cycle wins, because the ports cannot place the two in one
+  cycle on purpose;
+- the wrap of ``BAND_COUNT``, ``TRAP_COUNT`` and ``WORD_COUNT``, which takes
+  far longer than a run;
+- shift mode, ``test_mode`` and the scan chains, which the scan shift
+  simulation covers;
+- ``HOLD_VID`` set while a word waits with ``vid_ready`` low, because the
+  chapter Interface does not say whether the held word stays valid; the bench
+  sets ``HOLD_VID`` only while ``vid_ready`` is high.
