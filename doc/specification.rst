@@ -132,7 +132,10 @@ arrives, then offers the whole trapezoid to ``rfe_span_order``. The framing
 rules are those of the Interface chapter.
 
 A load waits until every earlier trapezoid has left the aligners (the load
-barrier), then goes to the aligners in one cycle. ``BAND_START`` waits until
+barrier), then goes to the aligners in one cycle. A word has left the aligners
+once it is in the halftone aligner's output register. The barrier is a
+condition on the pipeline's contents and never a fixed delay, because the
+interlock and the drain slots can stall the aligners for any time. ``BAND_START`` waits until
 its buffer is free and the render pipeline is idle, then sets the band's top
 line and render buffer. ``BAND_END`` waits until the render pipeline is idle
 and no write is in flight, then hands the buffer to the drain. A waiting
@@ -230,10 +233,16 @@ Drain slots
 ~~~~~~~~~~~
 
 While the drain owns a buffer, every fourth cycle is a drain slot in which no
-render word is issued. The drain uses a slot only when the slot four cycles
+render word is issued. The slot is phase 0 of a modulo-4 counter that runs
+freely from reset and does not restart at a handoff. The drain uses a slot only when the slot four cycles
 before it was also withheld from render, so its first slot after a handoff is
 left empty. In a slot it reads one word and writes the clear value (0) to the
-word it read four cycles before. Render writes land four cycles after the read
+word it read four cycles before. A slot in which the FIFO has no room carries
+only the pending clear. Band end waits for the last render write, so a render
+word is never in flight when the drain takes a buffer, and the first-slot rule
+is kept as a second guard. The address compare covers four issued words,
+although the bank rule alone already holds back a word that matches the one
+issued four cycles before. Render writes land four cycles after the read
 edge, so a drain slot never meets a render access: a long span sustains one
 word per cycle with the drain idle and three in four with the drain active.
 
