@@ -133,7 +133,9 @@ rules are those of the Interface chapter.
 
 A load waits until every earlier trapezoid has left the aligners (the load
 barrier), then goes to the aligners in one cycle. A word has left the aligners
-once it is in the halftone aligner's output register. The barrier is a
+once the issue stage has taken it from the halftone aligner's output register
+(the protocol model takes the earlier point, the output register itself, and
+passes with it). The barrier is a
 condition on the pipeline's contents and never a fixed delay, because the
 interlock and the drain slots can stall the aligners for any time. ``BAND_START`` waits until
 its buffer is free and the render pipeline is idle, then sets the band's top
