@@ -61,10 +61,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=cases +cases=smoke,commands,rop_all,random_mix +stall_permille=1 +stall_max=2000 +seed=1",
-      "+test=cases +cases=brush_phase,tile_widths,mask_widths +seed=2",
+      "+test=cases +cases=brush_phase,tile_widths,mask_widths,width_masks +seed=2",
       "+test=cases +cases=load_order,sloped,empty +stall_permille=1 +stall_max=2000 +seed=3",
       "+test=cases +cases=extreme,overlap,workload +gap_pct=0 +ready_pct=100 +seed=4",
-      "+test=cases +cases=err_orphan_edges,err_lost_edges,err_lost_edges_band_end,err_opcode,err_no_band,err_band_sequence,err_geometry +seed=5",
+      "+test=cases +cases=err_orphan_edges,err_lost_edges,err_lost_edges_band_end,err_lost_edges_next,err_opcode,err_no_band,err_band_sequence,err_geometry +seed=5",
       "+test=cases +cases=handoff,random_mix +stall_permille=2 +stall_max=6000 +seed=6",
       "+test=cases +cases=tile_widths,mask_widths,sloped +gap_pct=0 +ready_pct=100 +seed=12",
       "+test=regs +seed=7",

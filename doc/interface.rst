@@ -434,6 +434,11 @@ bypassed.
      - everything
      - as both rows above
 
+An access is open from the second rising edge of ``clk_reg`` at which
+``reg_req`` is high, when the register side takes it, until ``reg_ack``
+rises. A request that is not yet open when ``rst_core_n`` is asserted waits,
+and is performed once after the core leaves reset.
+
 The requester must lower ``reg_req`` while ``rst_reg_n`` is asserted. A
 request still high after the release is taken as a new one once the core's
 acknowledge is seen low.

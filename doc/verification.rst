@@ -41,14 +41,16 @@ own for each process. A run is therefore repeatable for a given ``+seed``.
        compares every word and ``vid_last`` with the expected stream.
    * - register master
      - Makes four-phase accesses on ``clk_reg`` after a random idle time, and
-       checks the data of every read. A poller reads ``ID``, ``ERROR_INFO`` and
-       the three counters during case traffic and checks that each count only
-       grows and never passes its final value.
+       checks the data of every read. In one access of four it keeps
+       ``reg_req`` high for one to three more cycles after ``reg_ack`` and
+       checks that ``reg_ack`` and ``reg_rdata`` hold meanwhile. A poller reads
+       ``ID``, ``ERROR_INFO`` and the three counters during case traffic and
+       checks that each count only grows and never passes its final value.
    * - clear monitor
-     - After every release of ``rst_core_n``, checks that ``cmd_ready`` stays
-       low for 513 to 528 ``clk_core`` cycles (two synchronizer cycles and the
-       512-cycle clear pass, with some margin for the skid register) and that
-       ``vid_valid`` stays low meanwhile.
+     - After every release of ``rst_core_n``, checks that ``cmd_ready`` first
+       rises at the 515th to 528th ``clk_core`` edge and that ``vid_valid``
+       stays low meanwhile. The earliest edge is two synchronizer edges, the
+       512-cycle clear pass and the ``cmd_ready`` register.
    * - port checker
      - Assertions on the top ports only, listed below.
    * - watchdog
@@ -114,9 +116,13 @@ The plusargs are those of the bench section of the design description, and
      - Every command, every ROP3 code on all eight inputs, reserved bits set
        at random, random mixed traffic.
      -
-   * - ``+test=cases`` with brush_phase, tile_widths and mask_widths
+   * - ``+test=cases`` with brush_phase, tile_widths, mask_widths and
+       width_masks
      - Brush phases, tile and mask widths 1, 7, 24, 48, 60 and 64 at several
-       origins, row wrap inside a band.
+       origins, row wrap inside a band. Every tile and mask width from 1 to 64
+       once, with a row whose bits are set only at and above the width and a
+       row of all ones, so a row bit that the width should hide, or one that it
+       hides wrongly, shows in the band.
      - R1
    * - ``+test=cases`` with load_order, sloped and empty, occasional stalls
      - Every load command between trapezoids that use the old state, sloped
@@ -129,8 +135,9 @@ The plusargs are those of the bench section of the design description, and
        overlapping spans and back-to-back trapezoids on one word inside the
        interlock window, long spans at full rate.
      - R6
-   * - ``+test=cases`` with the seven framing and command error cases
-     - Orphan ``TRAP_EDGES``, lost second words (before a trapezoid and before
+   * - ``+test=cases`` with the eight framing and command error cases
+     - Orphan ``TRAP_EDGES``, lost second words (before a trapezoid, before
+       ``BAND_END``, and before a whole trapezoid that is followed at once by
        ``BAND_END``), reserved opcodes, a trapezoid with no band, band
        sequence errors, bad geometries, with ``ERROR_INFO`` and
        ``IRQ_STATUS``.
@@ -149,7 +156,9 @@ The plusargs are those of the bench section of the design description, and
      - Reset values, ``STATUS`` during the clear pass and in each buffer state,
        unmapped and misaligned addresses, writes to read-only registers,
        120 random accesses against a shadow, ``HOLD_CMD`` and ``HOLD_VID``
-       (also toggled during a drain), ``BAND_DONE`` and ``CMD_ERROR`` with
+       (also toggled during a drain, and set while a word waits for
+       ``vid_ready``: that word still moves and no other follows until
+       ``HOLD_VID`` is cleared), ``BAND_DONE`` and ``CMD_ERROR`` with
        RW1C and ``reg_irq`` within four ``clk_reg`` cycles, every error cause
        with its opcode and count, and the count saturating at 65,535.
      - R2, R7
@@ -168,15 +177,50 @@ The plusargs are those of the bench section of the design description, and
      - R2, R5
    * - ``+test=reset_sweep``
      - Each reset (core, register, both) asserted in every ``clk_core`` cycle
-       of a register transfer, at 100 ns. An access open at ``rst_core_n``
-       ends with ``reg_ack`` and reads 0 or the true value, a write is not
-       repeated after the core reset, an abandoned access is performed at most
-       once and no phantom access follows ``rst_reg_n``.
+       of a register transfer, at 100 ns, with the outcomes below. A request
+       held from the release of ``rst_reg_n``, and ``reg_irq`` after
+       ``rst_reg_n`` alone and after both resets.
      - R5
    * - ``+test=workload``
      - Sustained long spans with the drain idle and with the drain active,
        tile and mask in use, and the two throughput figures.
      - R3
+
+In the reset sweep, an access counts as taken by the block once
+``reg_req`` has been high at two ``clk_reg`` rising edges (the bridge
+registers the request, then raises its request level). For ``rst_core_n``
+alone the bench then expects one of three outcomes, chosen by the times at
+the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - ``reg_ack`` rose before ``rst_core_n`` fell
+     - the access completed, and a read returns the register's value
+   * - taken, ``reg_ack`` not yet high
+     - ``reg_ack`` rises while ``rst_core_n`` is still low, with
+       ``reg_rdata`` 0
+   * - not yet taken
+     - ``reg_ack`` stays low until the core is out of reset, then the access
+       is performed once and a read returns the register's value
+
+After every reset the bench reads ``IRQ_ENABLE``. After a core reset it must
+hold 0, or the written 3 when the write was not yet taken, so a write is never
+lost, repeated or replayed. After ``rst_reg_n`` alone it must be 0 or 3 (3 when
+the write completed), and a read leaves it 0. ``reg_ack`` stays low for six
+``clk_reg`` cycles after every reset, so no access is invented. A new write of
+1 is then read back as 1, so nothing from before the reset lands later.
+
+A request held from the release of ``rst_reg_n`` must not be acknowledged
+before the eighth ``clk_reg`` rising edge after the release: two edges leave
+the reset synchronizer, two bring the core's low acknowledge through its
+synchronizer, one raises the request level, two return the acknowledge and
+one raises ``reg_ack``. With an interrupt pending and enabled, ``reg_irq`` must
+be high again by the fifth edge after ``rst_reg_n`` alone (two for the reset
+synchronizer, three for the crossing), and must stay low for 20 edges after
+both resets.
 
 Every reset in these runs lasts the specification's minimum of 100 ns (up to
 300 ns for some ``rst_reg_n`` pulses during a case) and starts at a random
@@ -231,6 +275,53 @@ correctly. Each window's own words and cycles are printed as notes.
 Every run prints ``FIGURE cycles`` with the number of ``clk_core`` cycles that
 it simulated.
 
+Mutants
+-------
+
+The sign-off mutant check was run on its default draw and on seeds 2 and 3.
+Every other mutant of those draws fails a run. The survivors below change
+nothing that the ports can show, so no test can catch them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - a band pair's clock gate held open (``SCE`` stuck at 1, or a
+       write term of its enable stuck at 1)
+     - The pair's read-data register is used only at the edge after a read
+       has loaded it, and its write-data register only by the SRAM write one
+       edge after it is loaded, so the extra loads are never used.
+   * - ``u_band.g_bank[6].enable`` stuck at 1
+     - The bank reads its held address in idle cycles, and no register takes
+       that data.
+   * - ``take`` inverted in the enable of the bridge's ``addr_q``
+     - ``addr_q`` then follows the holding register, which changes only when
+       a request starts, at least two ``clk_core`` edges before the take, so
+       the access sees the same address.
+   * - bit 0 of ``prep_count`` lost from the pattern aligner's clock-gate
+       enable
+     - The last step of the residue table waits for the next enabled edge,
+       which is the edge that captures the first word, one edge before the
+       table is read.
+   * - ``store_top`` in ``rfe_cmd_in`` ignoring ``top_valid``
+     - A stored ``TRAP_TOP`` is dropped and the next ``TRAP_TOP`` stored in
+       one cycle instead of two. Only the timing of ``cmd_ready`` changes,
+       which the link rule leaves free.
+   * - bit 93 of the tile copy stuck at 1 at the input of the doubling shift
+     - The stray bit lands at bit 94 plus the width or higher, past the last
+       bit (the phase plus 63) that any window reads.
+   * - the pattern aligner's residue table without reset
+     - Every geometry load rebuilds the whole table, and the tile is
+       undefined after reset until its geometry is loaded.
+   * - bits 47 to 38 of a stepper's ``left_acc`` not cleared at setup
+     - The 16 shift-and-add steps of setup shift those bits out of the
+       48-bit product.
+   * - the first flop of the interrupt synchronizer without reset
+     - ``reg_irq`` returns one ``clk_reg`` edge earlier after ``rst_reg_n``,
+       still within the three ``clk_reg`` cycles that the chapter Interface
+       allows for the crossing.
+
 Not covered
 -----------
 
@@ -242,7 +333,4 @@ The following are not checked by the testbench:
 - the wrap of ``BAND_COUNT``, ``TRAP_COUNT`` and ``WORD_COUNT``, which takes
   far longer than a run;
 - shift mode, ``test_mode`` and the scan chains, which the scan shift
-  simulation covers;
-- ``HOLD_VID`` set while a word waits with ``vid_ready`` low, because the
-  chapter Interface does not say whether the held word stays valid; the bench
-  sets ``HOLD_VID`` only while ``vid_ready`` is high.
+  simulation covers.

@@ -310,6 +310,7 @@ module rfe_tb;
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] result, output bit done);
     int waited;
+    int hold;
     result = '0;
     done = 1'b0;
     @(negedge clk_reg);
@@ -345,6 +346,16 @@ module rfe_tb;
     result = reg_rdata;
     done = 1'b1;
     reg_done_time = $realtime;
+
+    // the requester may keep reg_req high for a while, and reg_ack must stay high meanwhile
+    hold = random_range(STREAM_REG, 0, 3) == 0 ? random_range(STREAM_REG, 1, 3) : 0;
+    repeat (hold) begin
+      @(negedge clk_reg);
+      if (reg_abort)
+        return;
+      if (!reg_ack || reg_rdata != result)
+        fail($sformatf("reg_ack fell or reg_rdata changed while reg_req was held for %h", address));
+    end
     reg_req = 1'b0;
     reg_write = random_word(STREAM_REG) % 2 == 0;
     reg_addr = random_word(STREAM_REG);
@@ -440,7 +451,32 @@ module rfe_tb;
 
   // resets
   realtime reset_time = 0.0;
+  realtime release_time = 0.0;
   realtime reg_done_time = 0.0;
+
+  // clk_reg edges, the edges at which the open request was high, and the last rise of reg_ack
+  longint reg_edges = 0;
+  int req_edges = 0;
+  int reset_req_edges = 0;
+  realtime ack_rise_time = 0.0;
+  longint ack_rise_edge = 0;
+
+  always @(posedge clk_reg) begin
+    reg_edges++;
+    if (reg_req)
+      req_edges++;
+  end
+
+  always @(posedge reg_req) req_edges = 0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    ack_rise_edge = reg_edges;
+  end
+
+  longint irq_rise_edge = 0;
+
+  always @(posedge reg_irq) irq_rise_edge = reg_edges;
 
   task automatic reset_pulse(input bit core, input bit regside, input real length);
     int offset;
@@ -460,18 +496,21 @@ module rfe_tb;
     if (regside)
       rst_reg_n = 1'b0;
     reset_time = $realtime;
+    reset_req_edges = req_edges;
     #(length);
     if (core)
       rst_core_n = 1'b1;
     if (regside)
       rst_reg_n = 1'b1;
+    release_time = $realtime;
     if (core)
       cmd_flush = 1'b0;
     if (regside)
       reg_abort = 1'b0;
   endtask
 
-  // the clear pass holds cmd_ready and vid_valid low after the core reset ends
+  // The clear pass holds cmd_ready and vid_valid low after the core reset ends. The earliest rise is
+  // at the 515th edge: two synchronizer edges, 512 clear cycles and the cmd_ready register.
   int clear_cycles = 0;
 
   initial begin : clear_monitor
@@ -487,9 +526,9 @@ module rfe_tb;
           fail("vid_valid high during the clear pass");
         if (cmd_ready) begin
           clear_cycles = int'(core_cycle - released);
-          if (clear_cycles < CLEAR_CYCLES + 1 || clear_cycles > CLEAR_CYCLES + 16)
+          if (clear_cycles < CLEAR_CYCLES + 3 || clear_cycles > CLEAR_CYCLES + 16)
             fail($sformatf("cmd_ready rose %0d clk_core cycles after rst_core_n was released, expected %0d to %0d",
-                           clear_cycles, CLEAR_CYCLES + 1, CLEAR_CYCLES + 16));
+                           clear_cycles, CLEAR_CYCLES + 3, CLEAR_CYCLES + 16));
           break;
         end
         if (core_cycle - released > 4000) begin
@@ -1093,9 +1132,9 @@ module rfe_tb;
     bit done;
     bit write;
     int span;
-    int zero_reads;
-    int real_reads;
+    int outcomes [0:2];
     longint start;
+    longint released;
 
     ready_pct = 90;
     fresh_start(1'b1);
@@ -1113,15 +1152,17 @@ module rfe_tb;
     join
     $display("note: one register transfer spans %0d clk_core cycles", span);
 
-    zero_reads = 0;
-    real_reads = 0;
+    for (int outcome = 0; outcome < 3; outcome++)
+      outcomes[outcome] = 0;
     for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset <= span + 2; offset++) begin
         bit core;
         bit regside;
+        bit later;
         core = kind != 1;
         regside = kind != 0;
         write = offset % 2 == 0;
+        later = 1'b0;
         value = '0;
         done = 1'b0;
         reg_write_word(REG_CONTROL, 32'd0);
@@ -1134,32 +1175,47 @@ module rfe_tb;
             reset_pulse(core, regside, RESET_NS);
           end
         join
-        if (core) begin
-          if (!regside && !done)
+
+        // core reset alone: the access completed before it, was ended by it with read data 0,
+        // or had not been taken and waits for the core
+        if (core && !regside) begin
+          if (!done) begin
             fail($sformatf("access open at rst_core_n (offset %0d) did not end with reg_ack", offset));
-          if (done && !write) begin
-            if (value == 32'd0)
-              zero_reads++;
-            else if (value == ID_VALUE)
-              real_reads++;
-            else
-              fail($sformatf("read open at rst_core_n (offset %0d) returned %h", offset, value));
+          end else if (ack_rise_time < reset_time) begin
+            outcomes[0]++;
+            if (!write && value != ID_VALUE)
+              fail($sformatf("read completed before rst_core_n (offset %0d) returned %h", offset, value));
+          end else if (reset_req_edges >= 2) begin
+            outcomes[1]++;
+            if (ack_rise_time > release_time)
+              fail($sformatf("access open at rst_core_n (offset %0d) was acknowledged only after the release", offset));
+            if (value != 32'd0)
+              fail($sformatf("access open at rst_core_n (offset %0d) returned %h, expected 0", offset, value));
+          end else begin
+            outcomes[2]++;
+            later = 1'b1;
+            if (ack_rise_time < release_time)
+              fail($sformatf("request raised just before rst_core_n (offset %0d) was acknowledged during the reset", offset));
+            if (!write && value != ID_VALUE)
+              fail($sformatf("request raised just before rst_core_n (offset %0d) read %h after the reset", offset, value));
           end
-          wait_core_ready(1'b1);
         end
+        if (core)
+          wait_core_ready(1'b1);
+
         // no phantom access: reg_ack stays low while no request is made
         repeat (6) begin
           @(posedge clk_reg);
           if (reg_ack)
             fail($sformatf("reg_ack high with no request after the reset (kind %0d, offset %0d)", kind, offset));
         end
+
+        // a write is performed at most once and never after the core reset that ended it
         reg_read(REG_IRQ_ENABLE, after);
-        if (kind == 2 || (core && (!write || (done && reg_done_time < reset_time)))) begin
-          if (after[1:0] != 2'd0)
-            fail($sformatf("IRQ_ENABLE %h after a core reset at offset %0d (kind %0d): a write was repeated or replayed", after, offset, kind));
-        end else if (core) begin
-          if (after[1:0] != 2'd0 && after[1:0] != 2'd3)
-            fail($sformatf("IRQ_ENABLE %h after a write open at a core reset at offset %0d", after, offset));
+        if (core) begin
+          if (after[1:0] != (write && later ? 2'd3 : 2'd0))
+            fail($sformatf("IRQ_ENABLE %h after a core reset at offset %0d (kind %0d): a write was lost, repeated or replayed",
+                           after, offset, kind));
         end else if (write) begin
           if (after[1:0] != 2'd0 && after[1:0] != 2'd3)
             fail($sformatf("IRQ_ENABLE %h after an abandoned write at offset %0d", after, offset));
@@ -1168,11 +1224,60 @@ module rfe_tb;
         end else if (after[1:0] != 2'd0) begin
           fail($sformatf("IRQ_ENABLE %h after an abandoned read at offset %0d", after, offset));
         end
+
+        // nothing from before the reset lands after a new write
+        reg_write_word(REG_IRQ_ENABLE, 32'd1);
+        repeat (10) @(posedge clk_reg);
+        reg_expect(REG_IRQ_ENABLE, 32'h3, 32'd1, "IRQ_ENABLE written after a reset during a transfer");
         reg_expect(REG_CONTROL, 32'h3, 32'd0, "CONTROL after a reset during a transfer");
         reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a reset during a transfer");
       end
     end
-    $display("note: reads open at rst_core_n returned 0 %0d times and the register value %0d times", zero_reads, real_reads);
+    $display("note: accesses at rst_core_n: %0d completed before it, %0d ended by it with read data 0, %0d taken after it",
+             outcomes[0], outcomes[1], outcomes[2]);
+
+    // A request held from the release of rst_reg_n is acknowledged no earlier than the eighth
+    // clk_reg edge: two leave the reset synchronizer, two bring the core's low acknowledge through
+    // its synchronizer, one raises the request level, two return the acknowledge, one raises reg_ack.
+    reg_write_word(REG_IRQ_ENABLE, 32'd0);
+    for (int round = 0; round < 6; round++) begin
+      repeat (random_range(STREAM_MAIN, 0, 7)) @(posedge clk_core);
+      reset_pulse(1'b0, 1'b1, RESET_NS);
+      released = reg_edges;
+      reg_access(1'b0, REG_ID, 32'd0, value, done);
+      if (!done || value != ID_VALUE)
+        fail($sformatf("ID read %h (done %b) from the release of rst_reg_n", value, done));
+      else if (ack_rise_edge - released < 8)
+        fail($sformatf("reg_ack rose at clk_reg edge %0d after the release of rst_reg_n, expected no earlier than 8",
+                       ack_rise_edge - released));
+      else if (round == 0)
+        $display("note: a request held from the release of rst_reg_n was acknowledged at clk_reg edge %0d",
+                 ack_rise_edge - released);
+    end
+
+    // a pending interrupt returns on reg_irq by the fifth clk_reg edge after rst_reg_n alone,
+    // two for the reset synchronizer and three for the crossing, and both resets clear it
+    reg_write_word(REG_IRQ_ENABLE, 32'd2);
+    push_command(reserved_word(4'hC));
+    wait_commands_done(1000);
+    repeat (6) @(negedge clk_reg);
+    if (!reg_irq)
+      fail("reg_irq low with CMD_ERROR set and enabled before the register reset");
+    reset_pulse(1'b0, 1'b1, RESET_NS);
+    released = reg_edges;
+    repeat (8) @(posedge clk_reg);
+    if (!reg_irq || irq_rise_edge - released > 5)
+      fail($sformatf("reg_irq %b, rose at clk_reg edge %0d after rst_reg_n alone, expected high by edge 5",
+                     reg_irq, irq_rise_edge - released));
+    reset_pulse(1'b1, 1'b1, RESET_NS);
+    repeat (20) begin
+      @(posedge clk_reg);
+      #0.5;
+      if (reg_irq)
+        fail("reg_irq high after both resets with IRQ_STATUS cleared");
+    end
+    wait_core_ready(1'b1);
+    reg_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'd0, "IRQ_STATUS after both resets");
 
     // the core still renders after the sweep
     check_blank_bands("blank bands after the reset sweep");
@@ -1186,6 +1291,7 @@ module rfe_tb;
     logic [15:0] address;
     longint count;
     int pick;
+    int waited;
 
     ready_always = 1'b1;
     reset_pulse(1'b1, 1'b1, RESET_NS);
@@ -1307,6 +1413,27 @@ module rfe_tb;
     if (vid_count != count)
       fail("a video word moved while CONTROL.HOLD_VID was set");
     reg_expect(REG_STATUS, 32'h3F, 32'h28, "STATUS with a band held in the drain");
+    reg_write_word(REG_CONTROL, 32'd0);
+
+    // HOLD_VID set while a word waits for vid_ready: that word still moves, and no other follows
+    ready_never = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+    end while (!vid_valid && waited < 2000);
+    if (!vid_valid)
+      fail("no video word presented after CONTROL.HOLD_VID was cleared");
+    reg_write_word(REG_CONTROL, 32'd2);
+    count = vid_count;
+    ready_never = 1'b0;
+    repeat (400) begin
+      @(negedge clk_core);
+      if (vid_valid && vid_count > count)
+        fail("a new video word was presented while CONTROL.HOLD_VID was set");
+    end
+    if (vid_count != count + 1)
+      fail($sformatf("%0d video words moved after CONTROL.HOLD_VID was set over a waiting word, expected 1", vid_count - count));
     reg_write_word(REG_CONTROL, 32'd0);
     for (int k = 0; k < 6; k++) begin
       repeat (random_range(STREAM_MAIN, 50, 600)) @(posedge clk_core);

@@ -312,6 +312,28 @@ def case_mask_widths():
     return case
 
 
+def case_width_masks():
+    case = Case("width_masks", 22)
+    case.brush()
+
+    # every width, with row bits set at and above it: row 0 has only those, row 1 is all ones
+    case.band_start(0)
+    for width in range(1, 65):
+        above = (rfe.MASK64 << width) & rfe.MASK64
+        x_start = 128 * (width - 1)
+        origin_x = width * 5 // 7
+        case.tile(width, 2, origin_x, 0, rows=False)
+        case.tile_row(0, above)
+        case.tile_row(1, rfe.MASK64)
+        case.rect(0xF0, x_start, x_start + 128, 0, 2, pattern=1)
+        case.mask(width, 2, origin_x, 0, rows=False)
+        case.mask_row(0, above)
+        case.mask_row(1, rfe.MASK64)
+        case.rect(0xCC, x_start, x_start + 128, 2, 2, mask=1)
+    case.band_end()
+    return case
+
+
 def case_load_order():
     case = Case("load_order", 8)
     rng = case.rng
@@ -531,6 +553,24 @@ def case_err_lost_edges_band_end():
     return case
 
 
+def case_err_lost_edges_next():
+    case = Case("err_lost_edges_next", 23)
+    case.brush()
+
+    # the lost TRAP_TOP is followed by a whole trapezoid over the same pixels, then BAND_END
+    case.band_start(0)
+    case.rect(0xF0, 100, 900, 0, 16)
+    case.trap_top(0xFF, 0, 16, fixed(2), fixed(-2))
+    case.rect(0x5A, 500, 1500, 4, 8)
+    case.band_end()
+
+    case.band_start(16)
+    case.trap_top(0xFF, 16, 16)
+    case.trap(0x5A, 16, 16, fixed(10.5), fixed(3000.25), fixed(5), fixed(-7))
+    case.band_end()
+    return case
+
+
 def case_err_opcode():
     case = Case("err_opcode", 16)
     case.brush()
@@ -692,6 +732,7 @@ CASE_BUILDERS = [
     case_brush_phase,
     case_tile_widths,
     case_mask_widths,
+    case_width_masks,
     case_load_order,
     case_handoff,
     case_random_mix,
@@ -700,6 +741,7 @@ CASE_BUILDERS = [
     case_err_orphan_edges,
     case_err_lost_edges,
     case_err_lost_edges_band_end,
+    case_err_lost_edges_next,
     case_err_opcode,
     case_err_no_band,
     case_err_band_sequence,
