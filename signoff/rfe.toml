@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/rfe/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/rfe/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/rfe/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/rfe/base/6_final.gds"
 
@@ -12,12 +12,10 @@ gds = "build/flow/results/ihp-sg13g2/rfe/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rfe.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rfe.sdc"]
-vars = { MODE = "shift" }
 
 # memories
 
@@ -29,6 +27,36 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# the kit states the SRAM data-out capacitance limit as 6.4e-14 in a picofarad library, which no cell meets
+
+[[timing.macro_pin]]
+name = ["*/u_macro/A_DOUT*"]
+reason = "the SRAM Liberty gives max_capacitance 6.4e-14 pF on A_DOUT, a unit slip for 0.064 pF; the flow repairs to 0.064 pF"
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-flop synchronizers in each domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "scan shift bypasses the reset synchronizers so that the resets come straight from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_level", "u_reg_bridge.acknowledge_level", "u_regs.irq_q"]
+reason = "four-phase request and acknowledge levels and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_write", "u_reg_bridge.hold_addr", "u_reg_bridge.hold_wdata", "u_reg_bridge.rdata_hold"]
+reason = "register payload held stable from before the request level rises until after the acknowledge falls, and loaded on the synchronized level's edge"
 
 # scan
 

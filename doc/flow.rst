@@ -1,0 +1,375 @@
+Flow, floorplan and constraints
+===============================
+
+``rfe`` is implemented flat with OpenROAD-flow-scripts on the IHP SG13G2 kit.
+The flow reads the RTL that ``design.json`` lists, synthesizes it with the
+slang front end, swaps every flip-flop for its scan twin, places ten SRAM
+macros and the pins from a generated floorplan, builds the power grid,
+stitches nine scan chains by placement and places the cells. Every stage
+writes its database under ``build/flow/results/ihp-sg13g2/rfe/base``, and each
+make target starts from the database of the stage before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stages
+     - Result
+   * - ``synth``
+     - Yosys with ``read_slang``, ABC area script, flat
+     - ``1_2_yosys.v``, ``1_synth.odb``
+   * - ``floorplan``
+     - core size, pins, scan flops, macros, keep-outs, power grid, checks
+     - ``2_floorplan.odb``
+   * - ``place``
+     - timing-driven global placement, scan stitching, port buffers, design
+       repair, detailed placement, checks and the timing report
+     - ``3_place.odb``
+   * - ``cts``
+     - clock tree, constraints read again, timing repair
+     - ``4_cts.odb``
+   * - ``route``
+     - global and detailed routing, fill
+     - ``5_route.odb``
+   * - ``gds``
+     - metal fill, final report, GDS
+     - ``6_final.odb``, ``6_final.gds``
+
+The flow runs on four threads (``NUM_CORES``) with the slow and fast corners
+loaded together (``CORNERS = slow fast``). The SRAMs' Liberty is read from
+run-time copies under ``build/flow/kit``, because the kit gives the data
+output capacitance limit as ``6.4e-14`` in a library whose unit is the
+picofarad, which stops the resizer. The copies carry 0.064 pF. Sign-off reads
+the kit's files, so the SRAM data outputs need an entry under
+``[[timing.macro_pin]]`` there.
+
+Floorplan
+---------
+
+The floorplan generator (``flow/floorplan.py``) runs at the start of the
+floorplan stage. It reads the synthesized netlist and the LEF views, finds the
+macros by their master names and writes the core size, the pin placement, the
+macro placement and the keep-outs as Tcl for the flow's hooks. It stops with an
+error when the netlist lacks a macro, when a port has no place in the pin plan
+or when the core cannot hold the macro plan.
+
+Core size
+~~~~~~~~~
+
+The core holds the standard cells at the start of placement and the macros at
+52% utilization, with a width to height ratio of 1.6. The cell area counts
+each flip-flop at the area of the scan flop that replaces it, leaves out the
+buffers that ABC inserts, which the floorplan stage removes, and counts one
+tie cell for every load of a constant, as the floorplan stage gives each load
+its own tie. For the first synthesis of the full RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard-cell area at the start of placement
+     - 570,257 um² (4,982 scan flops, 6,426 tie cells, 8,307 ABC buffers
+       left out)
+   * - macro area (eight 512x64, one 256x64, one 64x64)
+     - 1,344,489 um²
+   * - core area at 52%
+     - 3,682,204 um²
+   * - core width, rounded up to the 0.48 um site
+     - 2,427.36 um
+   * - core height, rounded up to the 3.78 um row
+     - 1,519.56 um (402 rows)
+   * - die, with 10.08 um and 11.34 um margins
+     - 2,447.52 x 1,542.24 um
+
+Zones and macros
+~~~~~~~~~~~~~~~~
+
+Every signal pin of the SRAMs lies on one long edge on Metal2 (the south edge
+in the LEF), and the macros block Metal1 to Metal4. The banks of a pair face
+each other across a channel, and the north SRAMs face the logic below them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Place (core coordinates)
+     - Contents
+   * - west
+     - x 0 to 400 um
+     - command input, steppers, span order and split, register bridge and
+       file, west pins
+   * - left bank column
+     - x 400 to 1,184 um
+     - pairs 0 and 1 (banks 0 to 3)
+   * - spine
+     - x 1,184 to 1,484 um
+     - issue, pair mux, ROP, drain read mux
+   * - right bank column
+     - x 1,484 to 2,269 um
+     - pairs 2 and 3 (banks 4 to 7)
+   * - east strip
+     - x 2,269 to 2,427 um
+     - drain logic next to the video pins
+   * - north band
+     - above the upper pair, below the north edge
+     - mask SRAM over the left column and tile SRAM over the right column,
+       both R0 with their pins facing south, the aligners between and below
+       them
+
+A pair's lower bank is mirrored (MX) so that its pins face up, and its upper
+bank is R0 with its pins facing down. Bank 2p is the lower and bank 2p+1 the
+upper bank of pair p, ordered by the index in the instance name. The channel
+is 70 um wide, rounded up so that the upper bank starts on a row, which gives
+73.26 um. The two pairs of a column stand 20 um apart, since no pin faces that
+gap. Every macro origin lies on the site and row grid, which is a multiple of
+the 5 nm manufacturing grid. The macro placer of the flow finds every macro
+fixed and leaves them.
+
+Keep-outs
+~~~~~~~~~
+
+Each macro has a hard placement blockage of 10 um along its pin edge and 4 um
+along its other edges, clipped at the core edge. The 53 um of each channel
+between the pin-edge halos carries a soft blockage with a maximum density of
+40%. The channel thus keeps room for its pair's address, read data and write
+data registers and for the buffers that repair puts next to the SRAM pins,
+while the placer does not fill it with unrelated logic.
+
+Pins
+~~~~
+
+The pin plan (``flow/pins.toml``) puts the groups on Metal3 at 2.40 um (five
+tracks) along the west and east edges. Each group is centred at a fraction of
+the core height, and the generator stops when two groups overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group, south to north
+     - Centre
+     - Ports
+   * - west
+     - test
+     - 10%
+     - ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+   * - west
+     - command link
+     - 36%
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[127:0]``
+   * - west
+     - clocks and resets
+     - 56%
+     - ``rst_core_n``, ``clk_core``, ``clk_reg``, ``rst_reg_n``
+   * - west
+     - register port
+     - 74%
+     - ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_irq``,
+       ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+   * - east
+     - video link
+     - 78%
+     - ``vid_valid``, ``vid_ready``, ``vid_last``, ``vid_data[63:0]``
+
+Power grid
+----------
+
+The grid (``flow/pdn.tcl``) has three layers of straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - Joins
+   * - Metal1
+     - horizontal, on the rows
+     - 0.44 um
+     - 7.56 um
+     - TopMetal1 by via stacks
+   * - Metal5, over each SRAM and its 4 um halo
+     - horizontal
+     - 2.0 um
+     - 20 um (VDD and VSS 10 um apart)
+     - the SRAM's Metal4 supply pins and TopMetal1
+   * - TopMetal1
+     - vertical
+     - 4.0 um
+     - 100 um (VDD and VSS 50 um apart)
+     - the block's supply pins
+
+The SRAM pins ``VDD!`` and ``VDDARRAY!`` are on ``VDD`` and ``VSS!`` on
+``VSS``. ``VDD!`` covers only the 38.8 um of the macro next to its pin edge,
+so the Metal5 pitch must stay well below that height. Over the logic the
+Metal1 rails join TopMetal1 directly and Metal5 is left to signals, because it
+is the only horizontal layer that crosses the SRAMs. Nothing is drawn on
+TopMetal2, which belongs to the chip.
+
+The static drop is estimated from the power of the placed design at the
+typical corner: 92 mW with a toggle rate of 20% on every net and every input,
+of which the SRAMs take 46 mW, the flip-flops 33 mW and the logic 11 mW. The
+clock tree is not built yet and may add about 10 mW, so the grid is sized for
+100 mW (83 mA). The logic then draws about 20 mW/mm² on average over its
+2.25 mm², and twice that is taken for a dense region (33 mA/mm²).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+     - Drop
+   * - Metal1 rail (0.307 ohm/um) between TopMetal1 straps 100 um apart,
+       feeding a 7.56 um strip at 33 mA/mm²
+     - i r L²/8 with i = 0.25 uA/um
+     - 0.1 mV
+   * - TopMetal1 strap (4 um, 5.3 mohm/um, 1,500 um), carrying the 3.5 mA of
+       its 100 um strip and fed at both ends
+     - I R/8
+     - 3.4 mV
+   * - the same strap fed at one end only
+     - I R/2
+     - 13.8 mV
+
+Each stays below the 36 mV (3% of 1.2 V) allowed on each rail, with room left
+for the drop across the chip's TopMetal2 grid up to its feed points. These are
+estimates, and sign-off measures the drop from the workload's activity.
+
+Constraints
+-----------
+
+``constraints/rfe.sdc`` serves every mode. Sign-off sets ``SIGNOFF_MODE`` to
+``func`` or ``shift``; the flow reads the file without it, with the functional
+clocks and ``scan_en`` free, so that the scan shift paths are timed and
+repaired at the functional period. ``test_mode`` is static and changes only
+between tests, so the flow holds it at 0. Left free, its paths into the
+``clk_reg`` registers would fall under the crossing bound, which its input
+delay and the ``clk_core`` insertion delay already exceed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_reg``
+     - Case analysis
+   * - flow
+     - 8.68 ns
+     - 50 ns
+     - ``test_mode`` 0
+   * - ``func``
+     - 8.68 ns
+     - 50 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - 50 ns
+     - 50 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+
+Every clock has 0.26 ns of setup and 0.05 ns of hold uncertainty. Cell and net
+delays are derated by 5% early and late. Inputs are driven by
+``sg13g2_buf_4``, outputs carry 20 fF and the video outputs 40 fF. After the
+clock tree is built the file is read again with ``::clock_tree_built`` set, so
+that the port delays count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``cmd_valid``, ``cmd_data``, ``cmd_ready``
+     - ``clk_core``
+     - 0, 3.5 ns
+     - 0, 3.5 ns
+   * - ``vid_ready``, ``vid_valid``, ``vid_data``, ``vid_last``
+     - ``clk_core``
+     - 0, 4.3 ns
+     - 0, 4.3 ns
+   * - ``reg_*``
+     - ``clk_reg``
+     - 0, 20 ns
+     - 0, 20 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - ``clk_core``
+     - 0, 40% of the period
+     - 0, 40% of the period
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_reg``
+     - 0, 20 ns
+     - 0, 20 ns
+
+The exceptions are these, and no other path is excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Exception
+     - Reason
+   * - ``clk_reg`` to ``clk_core`` and back
+     - ``set_max_delay 8.68 -ignore_clock_latency``, ``set_false_path -hold``
+     - The clocks are asynchronous. Each crossing is a two-flop synchronizer or
+       a payload register that stays stable until a synchronized handshake
+       qualifies it, so the path needs a bound on its wire and logic delay
+       (one ``clk_core`` period) and no hold check.
+   * - from ``rst_core_n`` and ``rst_reg_n``
+     - ``set_max_delay 8.68 -ignore_clock_latency``, ``set_false_path -hold``
+     - The resets are asserted asynchronously and released through a
+       synchronizer in their own domain (bypassed in test mode), so they carry
+       no input delay and no removal check.
+
+Scan
+----
+
+After the floorplan is initialized and before the power grid is built, a hook
+(``flow/scan_replace.tcl``) replaces every ``sg13g2_dfrbpq`` and
+``sg13g2_dfrbp`` flop by its scan twin of the same drive and ties the test
+enable to ``scan_en``. OpenROAD's DFT commands are not used, since the chains
+are stitched by placement later and ``execute_dft_plan`` neither adds lockup
+latches nor keeps clocks apart. The clock gates are ``sg13g2_slgcp_1`` cells in the RTL with their test
+enable on ``scan_en``.
+
+After global placement, ``flow/scan_stitch.tcl`` stitches nine chains.
+Chains 0 to 7 hold the ``clk_core`` flops in eight horizontal strips of equal
+count, each running east along the lower half of its strip and back west along
+the upper half, so that both ends lie near the west pins. Chain 8 holds the
+``clk_reg`` flops from west to east. No chain mixes clocks, so no lockup latch
+is needed. A flop whose output feeds only one flop's data input (the first
+stage of a synchronizer among them) never ends a chain, since its output would
+then also reach a scan output. The ``scan_out`` ports, which the RTL ties low,
+are driven from the last flop of each chain through the port buffer.
+
+Checks
+------
+
+The flow stops when one of these fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Check
+   * - floorplan
+     - no constraint names an object that does not exist (the logs of the
+       stages that read the SDC hold no ``not found`` warning)
+   * - floorplan
+     - every macro is fixed, on the manufacturing grid, inside the core and
+       apart from the others; every supply pin is on its net; every SRAM
+       supply pin is reached by Metal4 to Metal5 vias; ``check_power_grid``
+       finds both nets connected
+   * - place
+     - every supply pin of the added cells is connected; every cell is placed;
+       ``check_setup`` finds no unconstrained endpoint
+   * - scan
+     - every scan flop is on a chain and no chain is empty
+
+``scripts/check_floorplan.py`` then holds the placed database and the flow
+settings to the floorplan and scan targets: the aspect ratio, the starting
+utilization, each macro's place and orientation, its keep-out and the channel
+blockages, the pin edges, the supply pins on TopMetal1, the routing layers,
+Metal5 over every SRAM supply pin, nothing on TopMetal2, and the nine chains
+with their clocks and ends.

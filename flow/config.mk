@@ -1,0 +1,79 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = rfe
+export DESIGN_NICKNAME = rfe
+
+RFE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export RFE_FLOW_DIR = $(RFE_ROOT)/flow
+export RFE_SDC = $(RFE_ROOT)/constraints/rfe.sdc
+RFE_DESIGN_JSON ?= $(RFE_ROOT)/design.json
+
+export NUM_CORES ?= 4
+
+# sources
+design_field = $(shell $(PYTHON_EXE) -c "import json, sys; print(' '.join('$(RFE_ROOT)/' + f for f in json.load(open('$(RFE_DESIGN_JSON)')).get('$(1)') or []))")
+export VERILOG_FILES = $(call design_field,files)
+export VERILOG_INCLUDE_DIRS = $(call design_field,inc)
+export SDC_FILE = $(RFE_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+
+# macros; their Liberty comes from run-time copies (see mk/flow.mk)
+SRAM_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_VIEWS = $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAM_LIBS = $(WORK_HOME)/kit
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_NAMES),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_NAMES),$(SRAM_LIBS)/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_NAMES),$(SRAM_LIBS)/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_NAMES),$(SRAM_LIBS)/$(m)_fast_1p32V_m55C.lib)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SRAM_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(SRAM_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(RFE_FLOW_DIR)/floorplan_size.tcl
+export FOOTPRINT_TCL = $(RFE_FLOW_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(RFE_FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(RFE_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(RFE_FLOW_DIR)/keepouts.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(RFE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(RFE_FLOW_DIR)/check_grid.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(RFE_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(RFE_FLOW_DIR)/check_place.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RFE_FLOW_DIR)/post_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+
+# an edited hook reruns its stage
+RFE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(RFE_RESULTS)/2_1_floorplan.odb: $(addprefix $(RFE_FLOW_DIR)/,floorplan.py pins.toml floorplan_size.tcl pins.tcl scan_replace.tcl)
+$(RFE_RESULTS)/2_2_floorplan_macro.odb: $(addprefix $(RFE_FLOW_DIR)/,macros.tcl keepouts.tcl)
+$(RFE_RESULTS)/2_4_floorplan_pdn.odb: $(addprefix $(RFE_FLOW_DIR)/,pdn.tcl check_grid.tcl)
+$(RFE_RESULTS)/3_3_place_gp.odb: $(RFE_FLOW_DIR)/scan_stitch.tcl
+$(RFE_RESULTS)/3_5_place_dp.odb: $(RFE_FLOW_DIR)/check_place.tcl
+$(RFE_RESULTS)/4_1_cts.odb: $(RFE_FLOW_DIR)/post_cts.tcl
