@@ -24,3 +24,13 @@ Runs
      -
      - 519,603 (1 stepper, ABC buffers included)
      - r01_steppers.rst
+   * - r02
+     - 536a3b8
+     - placement (ideal clocks)
+     - +0.304
+     - 0.000
+     -
+     -
+     -
+     - 605,676 placed (53% with macros)
+     - r02_place.rst
