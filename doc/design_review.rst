@@ -123,5 +123,6 @@ column names what has been run here since.
      - The port registers' clock arrival is built to just under 3.0 ns at the
        slow corner, with a checked lower limit, and the ports are also timed
        against outside clocks with 3.0 ns latency.
-     - not built yet: the clock tree; the rule is in the chapter Floorplan and
-       clocking
+     - own check ``port-timing`` (chapter Own checks): on the stock tree of
+       run r02 the fast corner misses video hold by 0.067 ns; still open until
+       the clock tree is built to the rule in the chapter Clocks and modes

@@ -175,6 +175,26 @@ printed without a limit. A database in which any register or SRAM clock pin
 still sits on the ``clk_core`` port net has no tree, and the script fails
 there and gives no figure.
 
+Port timing against the neighbours
+----------------------------------
+
+Sign-off counts the port budgets from the block's own mean register arrival.
+The interpreter and the formatter clock their registers from their own trees,
+built to 3.0 ns at the slow corner, so ``scripts/port_timing.tcl`` also times
+the command and video links against a virtual clock with that tree as source
+latency. At the fast corner the latency is scaled by the block's own mean
+register arrival at the fast corner over that at the slow corner, since the
+neighbours' trees are built from the same cells. The budgets are the links'
+own (3.5 ns and 4.3 ns, 0 ns minimum), with the same uncertainty, derates,
+drivers and loads as the block's constraints. The check fails when any setup
+or hold slack on either link is negative at either corner.
+
+On the trial database of run r02 with the flow's stock tree and placement
+parasitics, the slow corner passed (video hold +0.169 ns) and the fast corner
+missed video hold by 0.067 ns. A neighbours' tree of 4.0 ns at the slow corner
+(``RFE_NEIGHBOUR_LATENCY``), which is the case of a block mean 1 ns early,
+fails three of the four checks.
+
 Layout figures
 --------------
 
@@ -255,3 +275,7 @@ Each check was run on a bad input and failed.
    * - layout figures
      - a GDS with one TopMetal2 box, written by the same script
      - one shape on the TopMetal2 layers
+   * - port timing
+     - the trial database against a neighbours' tree of 4.0 ns at the slow
+       corner
+     - command hold -0.366 ns, video setup -0.606 ns and hold -0.831 ns

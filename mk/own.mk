@@ -27,8 +27,8 @@ $(OWN_CELLS): $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 	! grep -q 'buf (Q\(_N\)\{0,1\}, int_fwire_IQ' $@.tmp
 	mv $@.tmp $@
 
-.PHONY: own-checks xcheck xcheck-rtl xcheck-synth xcheck-final banned-cells scan-flush clock-figures layout-figures
-own-checks: xcheck banned-cells scan-flush clock-figures layout-figures
+.PHONY: own-checks xcheck xcheck-rtl xcheck-synth xcheck-final banned-cells scan-flush clock-figures layout-figures port-timing
+own-checks: xcheck banned-cells scan-flush clock-figures layout-figures port-timing
 
 xcheck: xcheck-rtl xcheck-synth xcheck-final
 
@@ -81,6 +81,21 @@ own-bad-inputs: $(OWN_CELLS)
 	$(call own_must_fail,scan_flush,$(OWN_PYTHON) scripts/scan_flush.py tests/cases/own/scan_chains_gate_closed.v --cells $(OWN_CELLS) --out $(OWN_BAD)/scan,chain 2. shift)
 	$(call own_must_fail,clock_figures,RFE_CORNER=slow RFE_ODB=$(OWN_PLACED_ODB) RFE_SDC=$(OWN_SDC) $(OWN_OPENROAD) -exit scripts/clock_figures.tcl,there is no clock tree yet)
 	$(OWN_OPENROAD) -python tests/cases/own/top_metal2.py --odb $(OWN_PLACED_ODB) --out $(OWN_BAD)/top_metal2.odb
+	$(call own_must_fail,port_timing,RFE_CORNER=slow RFE_ODB=$(OWN_PORT_ODB) RFE_NEIGHBOUR_LATENCY=4.0 $(OWN_OPENROAD) -exit scripts/port_timing.tcl,port checks miss)
 	$(call own_must_fail,layout_figures,$(OWN_OPENROAD) -python scripts/layout_figures.py --odb $(OWN_BAD)/top_metal2.odb --floorplan $(OWN_FLOORPLAN_ODB),top_metal2_shapes .* MISS)
 	$(KLAYOUT_PYTHON) tests/cases/own/top_metal2.py --gds --out $(OWN_BAD)/top_metal2.gds
 	$(call own_must_fail,layout_figures_gds,$(KLAYOUT_PYTHON) scripts/layout_figures.py --gds $(OWN_BAD)/top_metal2.gds,top_metal2_gds_shapes .* MISS)
+
+# ports against the neighbours' trees: 3.0 ns at the slow corner, scaled at the fast one by the
+# block's own mean register arrival
+OWN_PORT_ODB ?= $(OWN_CTS_ODB)
+port-timing:
+	@mkdir -p $(OWN_OUT)
+	@RFE_CORNER=slow RFE_ODB=$(OWN_PORT_ODB) RFE_SPEF=$(OWN_SPEF) \
+	  $(OWN_OPENROAD) -exit scripts/port_timing.tcl > $(OWN_OUT)/port_timing_slow.log 2>&1; status=$$?; \
+	grep '^port_timing: ' $(OWN_OUT)/port_timing_slow.log || { echo "port_timing: FAIL, no result at the slow corner"; exit 1; }; \
+	mean=$$(sed -n 's/^port_timing: slow  register mean \([0-9.]*\) ns.*/\1/p' $(OWN_OUT)/port_timing_slow.log); \
+	RFE_CORNER=fast RFE_ODB=$(OWN_PORT_ODB) RFE_SPEF=$(OWN_SPEF) RFE_SLOW_MEAN=$$mean \
+	  $(OWN_OPENROAD) -exit scripts/port_timing.tcl > $(OWN_OUT)/port_timing_fast.log 2>&1 || status=1; \
+	grep '^port_timing: ' $(OWN_OUT)/port_timing_fast.log || { echo "port_timing: FAIL, no result at the fast corner"; exit 1; }; \
+	exit $$status
