@@ -25,14 +25,14 @@ column names what has been run here since.
      - Any width 1 to 64 in both aligners, with a 128-bit periodic copy of the
        row and a window per word whose phase starts at (64w - origin) mod
        width and steps by 64 mod width.
-     - COVER_R1
+     - bench runs with brush_phase, tile_widths, mask_widths and width_masks, and with tile_widths, mask_widths and sloped at full rate
    * - R2
      - A brush, geometry or row load overtakes an earlier trapezoid, so about
        2,040 of the 2,048 words of a long trapezoid use the next brush.
      - high
      - Every load waits until every earlier trapezoid has left the aligners.
        Band end waits for idle steppers, empty queues and the last write.
-     - COVER_R2
+     - bench runs with load_order (also under resets) and the register run; Murphi pipeline model with the barrier and its fixed-delay bug variant
    * - R3
      - The throughput figures fail by their own definition: a span's first
        words can lose a cycle to the previous span's write-back, and a
@@ -40,20 +40,20 @@ column names what has been run here since.
      - medium
      - Both figures count whole four-cycle slot periods between a span's fifth
        and last word, and the line-boundary conflict is specified.
-     - COVER_R3
+     - bench run ``+test=workload``: 750 and 1000 permille
    * - R4
      - A trapezoid clipped to no line produces no span, so span ordering waits
        for it forever and band end never completes.
      - high
      - Every trapezoid ends with an end marker, even one with no span.
-     - COVER_R4
+     - bench run with load_order, sloped and empty
    * - R5
      - After ``rst_core_n`` the band memory holds whatever the SRAMs powered up
        with, and the first bands send it to the formatter.
      - high
      - A clear pass writes 0 to every address of the eight banks after the
        release, and ``cmd_ready`` stays low until it ends.
-     - COVER_R5
+     - bench runs ``+test=resets`` from a random start state and ``+test=reset_sweep``; Murphi handoff model without the clear pass fails
    * - R6
      - Legal extreme commands wrap the stepper arithmetic: top 0, height
        65,535, left 100.0 with slope 4.0 and a band at line 8,192 give a left
@@ -62,14 +62,14 @@ column names what has been run here since.
      - high
      - The setup product saturates at plus or minus 2^20 pixels, the
        accumulator is signed 22.16 and the bottom line is formed in 17 bits.
-     - COVER_R6
+     - bench run with extreme, overlap and workload
    * - R7
      - The second trapezoid word cannot be told from a command, so a core reset
        between the two words decodes a slope as an opcode.
      - medium
      - Both trapezoid words carry an opcode, and a word out of position is
        dropped and flagged.
-     - COVER_R7
+     - bench run with the eight error cases, and the core reset between the two words in ``+test=resets``
    * - R8
      - About 5,000 scan flops are ``sg13g2_sdfrbpq_1`` and grow by three to
        five sites each when the late kit bans that cell.
@@ -103,7 +103,7 @@ column names what has been run here since.
        The core reset is synchronized into ``clk_reg`` and ends an open
        request there. After a register-side reset no access starts until the
        core's acknowledge is low. Both resets have a minimum length of 100 ns.
-     - COVER_S1
+     - bench run ``+test=reset_sweep`` (each reset in every cycle of a register transfer at 100 ns, no repeated or invented access) and ``+test=resets``
    * - S2
      - A lost second trapezoid word makes the next trapezoid's first word be
        dropped as out of position, so its second word completes the earlier
@@ -113,7 +113,7 @@ column names what has been run here since.
      - A pending first word that is not followed by its second is dropped and
        flagged, and the new word is decoded as usual. Only a second word
        without a first is dropped itself.
-     - COVER_S2
+     - bench run with the error cases err_lost_edges, err_lost_edges_band_end and err_lost_edges_next
    * - S3
      - Ports are timed against the block's own register mean, which may lie
        well before the neighbors' 3.0 ns trees: at a mean of 2.0 ns, video
