@@ -58,16 +58,29 @@ export POST_GLOBAL_PLACE_TCL = $(RFE_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(RFE_FLOW_DIR)/check_place.tcl
 
 # clock tree
+# CTS_ARGS replaces the cluster size and buffer distance settings, so they are flags here;
+# the PRE_CTS_TCL hook adds the region and gated nets as -clk_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(RFE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(RFE_FLOW_DIR)/post_cts.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 \
+	-buf_list {$(CTS_BUF_LIST)}
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
-export ROUTING_LAYER_ADJUSTMENT = 0.3
+export PRE_GLOBAL_ROUTE_TCL = $(RFE_FLOW_DIR)/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RFE_FLOW_DIR)/route_antennas.tcl
+# the stock repair after global routing has no ratio margin, so the hook repairs in its place
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+# plain fill only, since the kit's decap cells break M1.b beside routed wires
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# finishing
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(m).gds)
 
 # an edited hook reruns its stage
 RFE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
@@ -76,4 +89,5 @@ $(RFE_RESULTS)/2_2_floorplan_macro.odb: $(addprefix $(RFE_FLOW_DIR)/,macros.tcl 
 $(RFE_RESULTS)/2_4_floorplan_pdn.odb: $(addprefix $(RFE_FLOW_DIR)/,pdn.tcl check_grid.tcl)
 $(RFE_RESULTS)/3_3_place_gp.odb: $(RFE_FLOW_DIR)/scan_stitch.tcl
 $(RFE_RESULTS)/3_5_place_dp.odb: $(RFE_FLOW_DIR)/check_place.tcl
-$(RFE_RESULTS)/4_1_cts.odb: $(RFE_FLOW_DIR)/post_cts.tcl
+$(RFE_RESULTS)/4_1_cts.odb: $(addprefix $(RFE_FLOW_DIR)/,cts_pre.tcl cts_sram_detach.tcl cts_regions.tcl post_cts.tcl cts_balance.tcl cts_sram_branch.tcl cts_delay.tcl)
+$(RFE_RESULTS)/5_1_grt.odb: $(RFE_FLOW_DIR)/route_antennas.tcl

@@ -34,14 +34,26 @@ proc ::rfe_first_stage {inst} {
 }
 
 proc ::rfe_scan_source {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
             return [[[$iterm getInst] findITerm X] getNet]
         }
     }
-    return $net
+
+    # an unloaded scan input got no port buffer from the flow, so it gets one here
+    set name [string map {\[ _ \] {}} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${name}_scan_buffer"]
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block "${name}_scan_buffered"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    return $buffered
 }
 
 proc ::rfe_q_net {inst} {
@@ -76,7 +88,9 @@ proc ::rfe_drive_scan_out {port net} {
             odb::dbInst_destroy $driver
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${port}_scan_buffer"]
+    # no brackets in the name, since the SPEF reader does not find such an instance again
+    set name "[string map {\[ _ \] {}} $port]_scan_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED

@@ -2,10 +2,13 @@ include = "signoff/rfe.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/rfe/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/rfe/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/rfe/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/rfe/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/rfe/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/rfe/$variant/6_final.gds"
 
 # modes
 
@@ -31,8 +34,15 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # the kit states the SRAM data-out capacitance limit as 6.4e-14 in a picofarad library, which no cell meets
 
 [[timing.macro_pin]]
-name = ["*/u_macro/A_DOUT*"]
+name = ["*u_macro/A_DOUT*"]
 reason = "the SRAM Liberty gives max_capacitance 6.4e-14 pF on A_DOUT, a unit slip for 0.064 pF; the flow repairs to 0.064 pF"
+
+# structure
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[96]", "cmd_data[97]", "cmd_data[98]", "cmd_data[99]", "cmd_data[100]", "cmd_data[101]", "cmd_data[102]", "cmd_data[103]", "cmd_data[104]", "cmd_data[105]", "cmd_data[106]", "cmd_data[107]", "cmd_data[108]", "cmd_data[109]", "cmd_data[110]", "cmd_data[111]", "cmd_data[112]", "cmd_data[113]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits 113 to 96 of every command word are reserved, and no register field lies above bit 1, so the interface ignores these bits"
 
 # clock-domain crossings
 
@@ -50,7 +60,7 @@ reason = "scan shift bypasses the reset synchronizers so that the resets come st
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bridge.request_level", "u_reg_bridge.acknowledge_level", "u_regs.irq_q"]
+from = ["u_reg_bridge.request_level", "u_reg_bridge.acknowledge_level", "u_regs.irq"]
 reason = "four-phase request and acknowledge levels and the interrupt level, each through a two-flop synchronizer"
 
 [[crossing]]

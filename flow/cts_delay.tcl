@@ -1,0 +1,132 @@
+# registers on the command and video links
+set port_pins {}
+foreach pin [get_fanout -from [get_ports {cmd_valid cmd_data[*] vid_ready}] -endpoints_only -flat] {
+    lappend port_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+}
+foreach pin [get_fanin -to [get_ports {cmd_ready vid_valid vid_data[*] vid_last}] -startpoints_only -flat] {
+    if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+        lappend port_pins $pin
+    }
+}
+set port_pins [lsort -unique $port_pins]
+
+# root delay: the register tree, without the SRAM branch, is held back behind sg13g2_buf_16
+# stages at the port until its latest register is between 2.88 and 2.96 ns at the slow corner
+set register_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend register_pins $pin
+    }
+}
+set port_box [[$::rfe_cts_block findBTerm clk_core] getBBox]
+set dbu [$::rfe_cts_block getDbUnitsPerMicron]
+set port_location [list [expr {double([$port_box xMax]) / $dbu + 5}] [expr {double([$port_box yMin]) / $dbu}]]
+set sram_trunk_head [$::rfe_cts_block findInst sram_clock_trunk_1]
+set delay_stages 0
+while {$delay_stages < 12} {
+    lassign [arrival_figures $register_pins] register_mean register_min register_max
+    if {$register_max >= 2.88} {
+        break
+    }
+    set loads {}
+    foreach iterm [clock_loads $clock_port_net] {
+        if {[$iterm getInst] ne $sram_trunk_head} {
+            lappend loads $iterm
+        }
+    }
+    clock_delay_buffer $clock_port_net $loads clock_root_delay $port_location sg13g2_buf_16
+    if {[lindex [arrival_figures $register_pins] 2] > 2.96} {
+        clock_remove_buffer [clock_driver [[[lindex $loads 0] getInst] findITerm A] getNet]]
+        break
+    }
+    incr delay_stages
+}
+lassign [arrival_figures $register_pins] register_mean register_min register_max
+set port_min [lindex [arrival_figures $port_pins] 1]
+puts [format "cts_delay: %d root delay stages, registers %.3f to %.3f ns, mean %.3f ns, port registers from %.3f ns" \
+    $delay_stages $register_min $register_max $register_mean $port_min]
+
+# port registers still under 2.65 ns get one sg13g2_buf_4 ahead of their leaf buffer
+set leaves {}
+foreach pin $port_pins {
+    if {[get_property $pin arrival_max_rise] < 2.65} {
+        set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+        set leaf [clock_driver [$iterm getNet]]
+        if {$leaf ne "" && [clock_is_buffer $leaf]} {
+            lappend leaves $leaf
+        }
+    }
+}
+foreach leaf [lsort -unique $leaves] {
+    set leaf_input [$leaf findITerm A]
+    clock_delay_buffer [$leaf_input getNet] [list $leaf_input] port_leaf_delay [location_um $leaf]
+}
+lassign [arrival_figures $port_pins] port_mean port_min port_max
+lassign [arrival_figures $register_pins] register_mean register_min register_max
+puts [format "cts_delay: %d port register leaves delayed, port registers %.3f to %.3f ns, registers %.3f to %.3f ns, mean %.3f ns" \
+    [llength [lsort -unique $leaves]] $port_min $port_max $register_min $register_max $register_mean]
+
+# SRAM lead: each group's clock pins are held 1.15 ns ahead of the middle of the window of
+# the registers that launch into them, by sg13g2_buf_4 stages ahead of the group's last stage
+set lead_target 1.15
+dict for {group members} $groups {
+    set sram_pins {}
+    set input_pins {}
+    foreach inst $members {
+        set name [$inst getName]
+        lappend sram_pins [get_pins $name/A_CLK]
+        foreach pin [get_pins $name/A_*] {
+            if {[get_property $pin direction] eq "input" && ![string match */A_CLK [get_full_name $pin]] && ![string match */A_BIST* [get_full_name $pin]]} {
+                lappend input_pins $pin
+            }
+        }
+    }
+    set launch_pins {}
+    foreach pin [get_fanin -to $input_pins -startpoints_only -flat] {
+        if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+            lappend launch_pins $pin
+        }
+    }
+    lassign [arrival_figures $launch_pins] launch_mean launch_min launch_max
+    set target [expr {($launch_min + $launch_max) / 2 - $lead_target}]
+    set lead_step 0.1
+    set previous ""
+    for {set round 0} {$round < 20} {incr round} {
+        lassign [arrival_figures $sram_pins] sram_mean sram_min sram_max
+        if {$previous ne ""} {
+            set lead_step [expr {$sram_mean - $previous}]
+        }
+        if {$sram_mean >= $target - $lead_step / 2} {
+            break
+        }
+        set previous $sram_mean
+        set end_net [dict get $group_end $group]
+        set last_stage [clock_driver $end_net]
+        set stage_input [$last_stage findITerm A]
+        clock_delay_buffer [$stage_input getNet] [list $stage_input] sram_clock_delay [location_um $last_stage]
+    }
+
+    # the last delay stage takes the drive, or is left out, that brings the clocks nearest the target
+    if {$round > 0} {
+        set delay_stage [clock_driver [[[clock_driver [dict get $group_end $group]] findITerm A] getNet]]
+        set best_error 1e9
+        foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+            $delay_stage swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set error [expr {abs([lindex [arrival_figures $sram_pins] 0] - $target)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best_cell $cell
+            }
+        }
+        $delay_stage swapMaster [[ord::get_db] findMaster $best_cell]
+        estimate_parasitics -placement
+        if {abs($sram_mean - $lead_step - $target) < $best_error} {
+            clock_remove_buffer $delay_stage
+            incr round -1
+        }
+        lassign [arrival_figures $sram_pins] sram_mean sram_min sram_max
+    }
+    puts [format "cts_delay: %-12s launch %.3f to %.3f ns, SRAM clock %.3f to %.3f ns, lead %.3f to %.3f ns, %d delay stages" \
+        $group $launch_min $launch_max $sram_min $sram_max [expr {$launch_min - $sram_max}] [expr {$launch_max - $sram_min}] $round]
+}

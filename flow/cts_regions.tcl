@@ -1,0 +1,205 @@
+# the SRAM columns block Metal1 to Metal4 and Metal5 runs horizontally, so no clock wire can
+# cross a column from top to bottom. The register tree is therefore built as one tree a region
+# (west zone, spine, east strip, north band and each pair channel), each fed from the port by a
+# trunk of sg13g2_buf_16 stages that follows the channels and the spine.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::rfe_stage_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::rfe_stage_length 450.0
+
+proc clock_stage {name x y input_net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block $::rfe_stage_master $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+# stages along a path of corner points, the last one at the path's end
+proc clock_chain {name points input_net} {
+    set length 0.0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        lassign [lindex $points [expr {$i - 1}]] x0 y0
+        lassign [lindex $points $i] x1 y1
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set stages [expr {max(1, int(ceil($length / $::rfe_stage_length)))}]
+    set net $input_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set distance [expr {$length * $stage / $stages}]
+        for {set i 1} {$i < [llength $points]} {incr i} {
+            lassign [lindex $points [expr {$i - 1}]] x0 y0
+            lassign [lindex $points $i] x1 y1
+            set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$distance <= $segment || $i == [llength $points] - 1} {
+                set fraction [expr {$segment > 0 ? min(1.0, $distance / $segment) : 0.0}]
+                set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+                set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+                break
+            }
+            set distance [expr {$distance - $segment}]
+        }
+        set net [clock_stage ${name}_$stage $x $y $net]
+    }
+    return $net
+}
+
+proc box_um {box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# floorplan geometry from the macros
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set core_middle [expr {($core_x0 + $core_x1) / 2}]
+set banks [dict create]
+set left_x0 1e9
+set left_x1 0.0
+set right_x0 1e9
+set right_x1 0.0
+set bank_top 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_band\.g_bank\\\[(\d+)\\\]} [$inst getName] -> bank] || ![string match RM_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    dict set banks $bank [list $x0 $y0 $x1 $y1]
+    set bank_top [expr {max($bank_top, $y1)}]
+    if {$x1 < $core_middle + 100} {
+        set left_x0 [expr {min($left_x0, $x0)}]
+        set left_x1 [expr {max($left_x1, $x1)}]
+    } else {
+        set right_x0 [expr {min($right_x0, $x0)}]
+        set right_x1 [expr {max($right_x1, $x1)}]
+    }
+}
+set ::rfe_spine_x [expr {($left_x1 + $right_x0) / 2}]
+set regions [dict create \
+    west [list $core_x0 $core_y0 $left_x0 $core_y1] \
+    spine [list $left_x1 $core_y0 $right_x0 $bank_top] \
+    east [list $right_x1 $core_y0 $core_x1 $core_y1] \
+    north [list $left_x0 $bank_top $right_x1 $core_y1]]
+dict for {bank box} $banks {
+    if {$bank % 2 == 0} {
+        lassign $box x0 y0 x1 y1
+        set upper_y0 [lindex [dict get $banks [expr {$bank + 1}]] 1]
+        dict set regions channel[expr {$bank / 2}] [list $x0 $y1 $x1 $upper_y0]
+    }
+}
+
+# each register on the port net joins the region that holds it, or the nearest one; each clock
+# gate gets a trunk of its own, since its gated tree adds up to 1.5 ns below it
+proc nearest_region {regions x y} {
+    set best ""
+    set best_distance 1e9
+    dict for {region box} $regions {
+        lassign $box rx0 ry0 rx1 ry1
+        set distance [expr {max($rx0 - $x, 0, $x - $rx1) + max($ry0 - $y, 0, $y - $ry1)}]
+        if {$distance < $best_distance} {
+            set best $region
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc inst_centre {inst} {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+set clock_port_net [[$block findBTerm clk_core] getNet]
+set region_sinks [dict create]
+set gate_pins {}
+foreach iterm [$clock_port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    if {[string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gate_pins $iterm
+        continue
+    }
+    lassign [inst_centre [$iterm getInst]] x y
+    dict lappend region_sinks [nearest_region $regions $x $y] $iterm
+}
+
+# trunk: the port feeds the west zone and the north band directly, and a hub in the spine at
+# the upper pairs' channel height, which feeds the other regions along the spine and the channels
+set port_box [box_um [[$block findBTerm clk_core] getBBox]]
+set port_point [list [lindex $port_box 2] [lindex $port_box 1]]
+set channel_y [expr {([lindex [dict get $regions channel1] 1] + [lindex [dict get $regions channel1] 3]) / 2}]
+set hub_point [list $::rfe_spine_x $channel_y]
+set hub_net [clock_chain clock_trunk [list $port_point [list [lindex $port_point 0] $channel_y] $hub_point] $clock_port_net]
+proc trunk_to {name region point} {
+    lassign $point x y
+    if {$region in {west north}} {
+        set path [list $::rfe_port_point [list [lindex $::rfe_port_point 0] $y] $point]
+        return [clock_chain $name $path $::rfe_port_net]
+    }
+    if {$region eq "east"} {
+        set path [list $::rfe_hub_point [list $::rfe_east_x $::rfe_channel_y] [list $x $::rfe_channel_y] $point]
+    } else {
+        set path [list $::rfe_hub_point [list $::rfe_spine_x $y] $point]
+    }
+    return [clock_chain $name $path $::rfe_hub_net]
+}
+set ::rfe_port_point $port_point
+set ::rfe_port_net $clock_port_net
+set ::rfe_hub_point $hub_point
+set ::rfe_hub_net $hub_net
+set ::rfe_channel_y $channel_y
+set ::rfe_east_x $right_x1
+
+set ::rfe_region_taps [dict create]
+dict for {region sinks} $region_sinks {
+    set xs 0.0
+    set ys 0.0
+    foreach iterm $sinks {
+        lassign [inst_centre [$iterm getInst]] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set centre [list [expr {$xs / [llength $sinks]}] [expr {$ys / [llength $sinks]}]]
+    set net [trunk_to clock_trunk_$region $region $centre]
+    set tap_net [odb::dbNet_create $block clk_core_$region]
+    $tap_net setSigType CLOCK
+    set tap [odb::dbInst_create $block $::rfe_stage_master clock_tap_$region]
+    $tap setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $net
+    [$tap findITerm X] connect $tap_net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    dict set ::rfe_region_taps $region [list $tap A X]
+    puts [format "cts_regions: %-9s %5d sinks, tap at (%.0f, %.0f)" $region [llength $sinks] {*}$centre]
+}
+set gate_index 0
+foreach iterm $gate_pins {
+    set gate [$iterm getInst]
+    set centre [inst_centre $gate]
+    set region [nearest_region $regions {*}$centre]
+    set net [trunk_to clock_trunk_gate[incr gate_index] $region $centre]
+    $iterm disconnect
+    $iterm connect $net
+    dict set ::rfe_region_taps [$gate getName] [list $gate CLK GCLK]
+    puts [format "cts_regions: %-45s own trunk in the %s region" [$gate getName] $region]
+}
+global_connect
+
+# the tree builder works on the region nets, every gated net below them and clk_reg
+set clock_nets [lmap region [dict keys $region_sinks] {string cat clk_core_$region}]
+lappend clock_nets [[[$block findBTerm clk_reg] getNet] getName]
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $clock_nets " "]}"
