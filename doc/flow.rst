@@ -26,7 +26,8 @@ make target starts from the database of the stage before.
        repair, detailed placement, checks and the timing report
      - ``3_place.odb``
    * - ``cts``
-     - clock tree, constraints read again, timing repair
+     - clock tree by region with an SRAM branch, constraints read again,
+       timing repair
      - ``4_cts.odb``
    * - ``route``
      - global and detailed routing, fill
@@ -342,6 +343,27 @@ is needed. A flop whose output feeds only one flop's data input (the first
 stage of a synchronizer among them) never ends a chain, since its output would
 then also reach a scan output. The ``scan_out`` ports, which the RTL ties low,
 are driven from the last flop of each chain through the port buffer.
+
+Clock tree
+----------
+
+The tree is built in the regions that the floorplan leaves free of macros,
+because the SRAM columns block Metal1 to Metal4 and Metal5 runs horizontally,
+so a branch that crossed a column from top to bottom would be routed around
+it. Before the tree is built the ten SRAM clock pins are taken off the port net
+(``cts_sram_detach.tcl``). Each register region (west zone, spine, east strip,
+north band and each pair channel) gets a tap buffer at its sinks' centre and a
+tree of its own, fed by ``sg13g2_buf_16`` trunks from the pin, directly for
+the west zone and the north band and through a hub in the spine for the rest,
+and each clock gate gets its own trunk (``cts_regions.tcl``). The branches are
+then held within 80 ps of the latest one (``cts_balance.tcl``). The SRAM
+branch has its own trunk to the hub and one chain to each pair channel and to
+each north SRAM (``cts_sram_branch.tcl``). Finally four delay stages at the
+root hold back the register tree but not the SRAM branch, and each SRAM group
+gets stages until it leads its own launch registers by about 1.15 ns at the
+slow corner (``cts_delay.tcl``). Only ``sg13g2_buf_4`` and stronger buffers are
+used. The SDC is then read again with ``::clock_tree_built`` set, and setup and
+hold are repaired (``post_cts.tcl``). Run r03 records the figures.
 
 Checks
 ------

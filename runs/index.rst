@@ -34,3 +34,13 @@ Runs
      -
      - 605,676 placed (53% with macros)
      - r02_place.rst
+   * - r03
+     - 536a3b8
+     - clock tree (placement parasitics)
+     - +0.197
+     -
+     - +0.050 (fast)
+     -
+     -
+     - 184 hold buffers, 0.44% of cell area
+     - r03_clock_tree.rst
