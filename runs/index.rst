@@ -44,3 +44,23 @@ Runs
      -
      - 184 hold buffers, 0.44% of cell area
      - r03_clock_tree.rst
+   * - r04 route
+     - 536a3b8
+     - route and GDS (stock tree)
+     - -1.251
+     - -3.914
+     - -0.021 (fast)
+     - 0
+     - 0
+     - about 703,000
+     - r04_route.rst, r05_signoff.rst
+   * - r04 route2
+     - 536a3b8 with the routing margins
+     - route and GDS (stock tree)
+     - -1.049
+     - -1.480
+     - -0.044 (slow)
+     - 0
+     - 0
+     - about 705,000
+     - r04_route.rst
