@@ -96,7 +96,7 @@ proc location_um {inst} {
 proc clock_delay_buffer {net load_iterms name location {cell sg13g2_buf_4}} {
     set pins [sta_pins [lmap iterm $load_iterms {pin_name $iterm}]]
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
-        -location $location -buffer_name ${name} -net_name ${name}
+        -location $location -buffer_name ${name} -net_name ${name}_net
     estimate_parasitics -placement
 }
 

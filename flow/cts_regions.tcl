@@ -13,7 +13,8 @@ proc clock_stage {name x y input_net} {
     set inst [odb::dbInst_create $block $::rfe_stage_master $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # the net takes its own name, since the parasitics reader mixes up a net and an instance of one name
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $net
