@@ -64,3 +64,13 @@ Runs
      - 0
      - about 705,000
      - r04_route.rst
+   * - r06
+     - 925a532
+     - make signoff from a clean checkout: GDS and whole sign-off
+     - +0.354
+     - 0.000
+     - -0.107 (slow, scan inputs)
+     - 0
+     - 0
+     - 679,872
+     - r06_signoff.rst
