@@ -5,62 +5,90 @@ printer controller. It takes trapezoid and pattern commands from the
 display-list interpreter as 128-bit words, steps each trapezoid's edges into
 one span per line, fills the spans with a brush, tile and halftone mask under
 any ROP3 code into a two-buffer band memory of eight 512x64 SRAMs, and drains
-finished 16-line bands of 8,192 pixels to the video formatter. It runs at
-115.2 MHz on IHP SG13G2, flat, with ten SRAM macros and about 31,000 cells.
+finished 16-line bands of 8,192 pixels to the video formatter. It is built
+for 115.2 MHz on IHP SG13G2, flat, with ten SRAM macros, 28,283 logic cells
+at synthesis and about 43,000 placed instances with buffers and ties.
 
-![placed layout](runs/layout_placed.png)
+![routed layout, one colour a unit](runs/layout_routed.png)
 
-The design is **not signed off**. It has been taken through placement; clock
-tree, routing, GDS and the whole sign-off run are still open.
+The design is **not signed off**. One `make signoff` from a clean checkout
+(run r06, commit 925a532) took it to GDS and ran the whole sign-off in both
+modes at the slow, typical and fast corners: setup meets everywhere, routing,
+antennas, DRC and LVS pass, and the misses that remain are listed by class in
+`signoff/pending` and below. The block is flat, so there is no flat timing
+across levels to add.
+
+RTL freeze: the RTL is frozen at commit 6e3d8c1. The first full pass called
+for no RTL change, since every setup path meets with extracted parasitics and
+the misses lie in the flow. From here on an RTL change needs a reason from a
+report, a review finding or a failing test.
 
 ## Targets and measured results
 
-Each figure names the run (record in `runs/`) and the commit it was measured
-on. A dash means the figure does not exist yet.
+Each figure names its run (record in `runs/`) and the commit it was measured
+on. r06 is `make signoff` from a clean checkout with sign-off's own
+extraction; r01 to r03 are earlier runs of single stages.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.304 ns after placement, ideal clocks | r02, 536a3b8 |
-| hold, slow and fast corners, 0.05 ns uncertainty | slack >= 0 | - | |
-| clk_reg and scan shift | 50 ns | constrained; not yet timed after the tree | r02, 536a3b8 |
-| clk_core insertion delay | <= 3.0 ns | - (stock tree reached 3.31 ns) | |
-| clk_core register skew | <= 0.6 ns | - (stock tree about 2.1 ns) | |
-| port registers against the register mean | within 0.4 ns | - | |
-| SRAM clock lead over each pair's registers | 1.0 to 1.3 ns | - | |
-| command link budget in and out | 3.5 ns | in the SDC; `signoff --early` sdc check passes | r02, 536a3b8 |
-| video link budget in and out | 4.3 ns, 40 fF | in the SDC; `signoff --early` sdc check passes | r02, 536a3b8 |
-| register port budget | 20 ns each way | in the SDC; `signoff --early` sdc check passes | r02, 536a3b8 |
-| hold buffers | < 8% of cell area | - | |
+| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.354 ns (func); +4.50 ns (shift) | r06, 925a532 |
+| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | -0.107 ns slow, -0.083 ns typical, -0.088 ns fast, on scan-in paths into the first flop of a chain (43 endpoints at fast) | r06, 925a532 |
+| clk_reg and scan shift | 50 ns | shift setup +4.50 ns at slow; shift hold as above | r06, 925a532 |
+| clk_core insertion delay | <= 3.0 ns | 2.929 ns slow, 1.991 typical, 1.477 fast (placement parasitics) | r03, 536a3b8 |
+| clk_core register skew | <= 0.6 ns | 0.273 ns slow, 0.226 typical, 0.229 fast (placement parasitics) | r03, 536a3b8 |
+| port registers against the register mean | within 0.4 ns | -0.073 to +0.036 ns at slow; sign-off's clocks check passes | r03, 536a3b8; r06, 925a532 |
+| port register arrival, slow | 2.6 to 3.0 ns | 2.781 to 2.889 ns | r03, 536a3b8 |
+| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | 1.059 to 1.281 ns | r03, 536a3b8 |
+| clock-pin slew, typical | <= 150 ps | passes (sign-off clocks check) | r06, 925a532 |
+| command link budget in and out | 3.5 ns | sdc check passes | r06, 925a532 |
+| video link budget in and out | 4.3 ns, 40 fF | sdc check passes | r06, 925a532 |
+| register port budget | 20 ns each way | sdc check passes | r06, 925a532 |
+| hold buffers | < 8% of cell area | 0.44% (184 cells) after the tree | r03, 536a3b8 |
 | core aspect | 1.6:1 | 1.597 (2,427.36 x 1,519.56 um) | r02, 536a3b8 |
 | starting utilization | 52% | 52.0% at the floorplan, 53% after placement | r02, 536a3b8 |
 | pin sides | cmd, reg, clocks, resets, scan west; vid east | as planned, 158 floorplan items pass | r02, 536a3b8 |
-| signal layers | Metal1 to Metal5 | set in the flow; not routed yet | r02, 536a3b8 |
+| signal layers | Metal1 to Metal5 | routing check passes with Metal5 as top layer | r06, 925a532 |
 | grid layers | Metal5 and TopMetal1, nothing on TopMetal2 | TopMetal1 straps over the core, Metal5 over every SRAM, nothing on TopMetal2 | r02, 536a3b8 |
-| static IR drop per rail | <= 3% | - (hand estimate 13.8 mV, 1.2%, not measured) | |
+| static IR drop per rail | <= 3% | not measured in r06 (no power figure, see open items); 0.13% VDD and 0.10% VSS in r04 on a copy with its names mended, fed at every TopMetal1 pin | r04, 536a3b8 |
+| DRC and LVS | no marker | DRC (main and extra rules) and LVS pass; no router marker, no antenna violation | r06, 925a532 |
 | size | about 31,000 instances, ten SRAMs | 28,283 cells at synthesis less buffers and ties; 39,269 placed instances with 6,426 tie cells | r01, c965234; r02, 536a3b8 |
-| long-span rate, drain active | >= 750 permille | 750 | bench, 9d7fb0f |
-| long-span rate, drain idle | >= 1000 permille | 1000 | bench, 9d7fb0f |
-| bench, coverage, mutants | pass, 90% lines and branches | pass; 100% lines and branches; mutants pass | function check, 9d7fb0f |
+| long-span rate, drain active | >= 750 permille | 750 | r06, 925a532 |
+| long-span rate, drain idle | >= 1000 permille | 1000 | r06, 925a532 |
+| bench, coverage, mutants, gate simulation | pass, 90% lines and branches | bench, coverage (100% lines and branches), mutants pass; gate simulation passes on the synthesized netlist, the final one did not read | r06, 925a532 |
 
 ## Open items
 
-- Clock tree to its targets (insertion, skew, port registers, SRAM lead),
-  routing, GDS and the whole sign-off run in both modes.
+Every miss of run r06 stands in `signoff/pending` with its figure.
+
+- Names: the clock-tree hooks of r06 gave nets the names of their buffers, so
+  the final netlist did not read into Yosys or Icarus and the parasitics left
+  103 clock nets without RC. Gate simulation of the final netlist,
+  equivalence, the RTL match, structure, crossings, power, IR drop, the
+  final-netlist four-state simulation and the scan flush therefore did not
+  run in r06 (most passed in r04 on the stock tree). The hooks now name the
+  nets apart; no full run has been made with that change.
+- Hold: four scan inputs and one chain step miss hold by up to 0.107 ns (43
+  endpoints at the fast corner). Hold was repaired with placement parasitics
+  only.
+- Electrical: eight slew and seven capacitance pins over at the slow corner on
+  nets detoured around the bank columns, and the tile SRAM's `A_DOUT[45]` at
+  75.4 fF against the 64 fF that its Liberty means (the kit writes the limit
+  as 6.4e-14 pF; the flow uses run-time copies with 0.064 pF).
+- `runs/signoff.csv` has no recorded row yet.
 - The core grid has no Metal5 straps over the logic: pdngen did not finish in
   31 minutes with them, so Metal5 is used over the SRAMs only and the logic is
-  fed from Metal1 rails straight to the TopMetal1 straps. Static IR drop has not
-  been measured.
+  fed from Metal1 rails straight to the TopMetal1 straps.
 - The placer gathers the spine's logic (issue, ROP, drain) in the north band
-  rather than between the bank columns; timing meets there at placement.
+  rather than between the bank columns, and the upper pair channels carry the
+  most routing.
 - The register bridge needs `clk_core` faster than twice `clk_reg` for its
-  reset rules (see the interface's reset section); it holds in functional
+  reset rules (the interface's reset section); this holds in functional
   operation only.
 - Two mutants survive that no port can show: a clock gate's test enable stuck
   at 1 (power only) and an inverted load condition of a payload register that
   is already stable (listed in `doc/verification.rst`).
 - The late-kit ECO (finding R8) has not started; the banned-cell count on the
-  placed database is 12,098 of 39,269 instances.
-
+  final database of r06 is 12,363.
 ## Using the repository
 
 Tools the project needs, all found on the PATH or in the usual places of the
@@ -75,6 +103,8 @@ rumur for the protocol models.
 | `make cases` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid and global placement |
+| `make signoff` | the whole flow to GDS from a clean build, `signoff run` with every check, then the own checks (about 65 minutes) |
+| `make own-checks` | the project's own checks on a finished database |
 
 `build/` holds every generated file and is never committed.
 
