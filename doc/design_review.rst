@@ -83,14 +83,18 @@ column names what has been run here since.
      - medium
      - The SRAM clock pins lead each pair's address and write-data registers by
        1.0 to 1.3 ns at the slow corner.
-     - not built yet: the clock tree and its own clock script
+     - own clock script on the routed database of run r06 (placement
+       parasitics): lead 1.051 to 1.281 ns at the slow corner; sign-off's
+       hold at the SRAM inputs passes in r06
    * - R10
      - Registers on port paths 0.55 ns from the register mean pass the skew
        target but fail sign-off's port-register check.
      - medium
      - Registers on port paths lie within 0.4 ns of the register mean at every
        corner.
-     - not built yet: the clock tree and its own clock script
+     - own clock script on the routed database of run r06: port registers
+       within 0.042 ns of the mean at the slow corner; sign-off's clocks check
+       passes at every corner in r06
    * - S1
      - A reset of one clock domain alone repeats or invents a register access:
        with a toggle handshake idle at request = acknowledge = 1, a core reset
@@ -123,6 +127,8 @@ column names what has been run here since.
      - The port registers' clock arrival is built to just under 3.0 ns at the
        slow corner, with a checked lower limit, and the ports are also timed
        against outside clocks with 3.0 ns latency.
-     - own check ``port-timing`` (chapter Own checks): on the stock tree of
-       run r02 the fast corner misses video hold by 0.067 ns; still open until
-       the clock tree is built to the rule in the chapter Clocks and modes
+     - own check ``port-timing`` (chapter Own checks): the stock tree missed
+       video hold at the fast corner by 0.067 ns; with the tree built to the
+       rule in the chapter Clocks and modes (port registers 2.81 to 2.90 ns at
+       the slow corner) run r06 passes at both corners, video hold +0.371 ns
+       slow and +0.145 ns fast

@@ -7,7 +7,8 @@ one span per line, fills the spans with a brush, tile and halftone mask under
 any ROP3 code into a two-buffer band memory of eight 512x64 SRAMs, and drains
 finished 16-line bands of 8,192 pixels to the video formatter. It is built
 for 115.2 MHz on IHP SG13G2, flat, with ten SRAM macros, 28,283 logic cells
-at synthesis and about 43,000 placed instances with buffers and ties.
+at synthesis and 42,899 instances after routing with buffers and ties
+(run r04).
 
 ![routed layout, one colour a unit](runs/layout_routed.png)
 
