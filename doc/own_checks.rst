@@ -229,7 +229,7 @@ decap).
      - none
      - the GDS
 
-The specification, chapter Implementation, sets 52% starting utilization, a
+The specification's chapter Implementation sets 52% starting utilization, a
 1.6:1 rectangle, hold buffers under 8% of the cell area and nothing of the
 block on TopMetal2. The core is snapped to whole sites and rows, so the
 utilization is held to one point and the aspect to 0.02 around the target.

@@ -316,4 +316,19 @@ Size parameter
 --------------
 
 ``NUM_STEPPERS`` sets the number of edge steppers, 1 to 3. It is chosen after
-the first synthesis to come nearest 31,000 instances (chapter Implementation).
+the first synthesis to come nearest 31,000 instances, and is 1: the count
+without buffers and ties was 28,283 with one stepper, 33,825 with two and
+39,282 with three (run record r01).
+
+Implementation
+--------------
+
+The block is closed flat at 8.68 ns on the slow corner with 5% on-chip
+variation and 0.26 ns setup uncertainty. The core starts at 52% utilization
+of the synthesized cells and the macros, as a 1.6:1 rectangle, with the
+command link, register port, clocks, resets and scan on the west edge and the
+video link on the east edge. Hold buffers stay under 8% of the cell area.
+Signals use Metal1 to Metal5, the supply grid Metal5 and TopMetal1, and nothing
+of the block is drawn on TopMetal2. The static drop is at most 3% on each rail
+at the typical corner. The chapter Flow, floorplan and constraints derives the
+sizes and gives the floorplan.
