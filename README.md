@@ -28,23 +28,24 @@ report, a review finding or a failing test.
 
 Each figure names its run (record in `runs/`) and the commit it was measured
 on. r06 is `make signoff` from a clean checkout with sign-off's own
-extraction; r01 to r03 are earlier runs of single stages.
+extraction; r01 to r04 are earlier runs that stopped at a stage or ran on
+the stock clock tree.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.354 ns (func); +4.50 ns (shift) | r06, 925a532 |
 | hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | -0.107 ns slow, -0.083 ns typical, -0.088 ns fast, on scan-in paths into the first flop of a chain (43 endpoints at fast) | r06, 925a532 |
 | clk_reg and scan shift | 50 ns | shift setup +4.50 ns at slow; shift hold as above | r06, 925a532 |
-| clk_core insertion delay | <= 3.0 ns | 2.929 ns slow, 1.991 typical, 1.477 fast (placement parasitics) | r03, 536a3b8 |
-| clk_core register skew | <= 0.6 ns | 0.273 ns slow, 0.226 typical, 0.229 fast (placement parasitics) | r03, 536a3b8 |
-| port registers against the register mean | within 0.4 ns | -0.073 to +0.036 ns at slow; sign-off's clocks check passes | r03, 536a3b8; r06, 925a532 |
-| port register arrival, slow | 2.6 to 3.0 ns | 2.781 to 2.889 ns | r03, 536a3b8 |
-| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | 1.059 to 1.281 ns | r03, 536a3b8 |
+| clk_core insertion delay | <= 3.0 ns | 2.937 ns slow, 2.002 typical, 1.472 fast (own clock script on the routed database, placement parasitics) | r06, 925a532 |
+| clk_core register skew | <= 0.6 ns | 0.249 ns slow, 0.227 typical, 0.222 fast (same script) | r06, 925a532 |
+| port registers against the register mean | within 0.4 ns | -0.042 to +0.040 ns at slow; sign-off's clocks check passes at every corner | r06, 925a532 |
+| port register arrival, slow | 2.6 to 3.0 ns | 2.813 to 2.896 ns | r06, 925a532 |
+| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | 1.051 to 1.281 ns | r06, 925a532 |
 | clock-pin slew, typical | <= 150 ps | passes (sign-off clocks check) | r06, 925a532 |
 | command link budget in and out | 3.5 ns | sdc check passes | r06, 925a532 |
 | video link budget in and out | 4.3 ns, 40 fF | sdc check passes | r06, 925a532 |
 | register port budget | 20 ns each way | sdc check passes | r06, 925a532 |
-| hold buffers | < 8% of cell area | 0.44% (184 cells) after the tree | r03, 536a3b8 |
+| hold buffers | < 8% of cell area | 0.504% of cell area | r06, 925a532 |
 | core aspect | 1.6:1 | 1.597 (2,427.36 x 1,519.56 um) | r02, 536a3b8 |
 | starting utilization | 52% | 52.0% at the floorplan, 53% after placement | r02, 536a3b8 |
 | pin sides | cmd, reg, clocks, resets, scan west; vid east | as planned, 158 floorplan items pass | r02, 536a3b8 |
@@ -90,6 +91,7 @@ Every miss of run r06 stands in `signoff/pending` with its figure.
   is already stable (listed in `doc/verification.rst`).
 - The late-kit ECO (finding R8) has not started; the banned-cell count on the
   final database of r06 is 12,363.
+
 ## Using the repository
 
 Tools the project needs, all found on the PATH or in the usual places of the
