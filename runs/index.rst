@@ -74,3 +74,13 @@ Runs
      - 0
      - 679,872
      - r06_signoff.rst
+   * - r07
+     - 7fda196
+     - clock tree, route and final report from r06's placement; sign-off subset
+     - +0.423
+     - 0.000
+     - -0.031 (fast, scan input)
+     - 0
+     - 0 (router)
+     - not read
+     - r07_names.rst

@@ -16,7 +16,9 @@ The design is **not signed off**. One `make signoff` from a clean checkout
 (run r06, commit 925a532) took it to GDS and ran the whole sign-off in both
 modes at the slow, typical and fast corners: setup meets everywhere, routing,
 antennas, DRC and LVS pass, and the misses that remain are listed by class in
-`signoff/pending` and below. The block is flat, so there is no flat timing
+`signoff/pending` and below. Run r07 then took the same placement through
+the clock tree with its net names mended and passed the checks that r06
+could not read. The block is flat, so there is no flat timing
 across levels to add.
 
 RTL freeze: the RTL is frozen at commit 6e3d8c1. The first full pass called
@@ -34,7 +36,7 @@ the stock clock tree.
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.354 ns (func); +4.50 ns (shift) | r06, 925a532 |
-| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | -0.107 ns slow, -0.083 ns typical, -0.088 ns fast, on scan-in paths into the first flop of a chain (43 endpoints at fast) | r06, 925a532 |
+| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.008 ns slow, -0.004 ns typical, -0.031 ns fast (2 endpoints: scan_in[1] into the first flop of chain 1) | r07, 7fda196 |
 | clk_reg and scan shift | 50 ns | shift setup +4.50 ns at slow; shift hold as above | r06, 925a532 |
 | clk_core insertion delay | <= 3.0 ns | 2.937 ns slow, 2.002 typical, 1.472 fast (own clock script on the routed database, placement parasitics) | r06, 925a532 |
 | clk_core register skew | <= 0.6 ns | 0.249 ns slow, 0.227 typical, 0.222 fast (same script) | r06, 925a532 |
@@ -51,27 +53,27 @@ the stock clock tree.
 | pin sides | cmd, reg, clocks, resets, scan west; vid east | as planned, 158 floorplan items pass | r02, 536a3b8 |
 | signal layers | Metal1 to Metal5 | routing check passes with Metal5 as top layer | r06, 925a532 |
 | grid layers | Metal5 and TopMetal1, nothing on TopMetal2 | TopMetal1 straps over the core, Metal5 over every SRAM, nothing on TopMetal2 | r02, 536a3b8 |
-| static IR drop per rail | <= 3% | not measured in r06 (no power figure, see open items); 0.13% VDD and 0.10% VSS in r04 on a copy with its names mended, fed at every TopMetal1 pin | r04, 536a3b8 |
+| static IR drop per rail | <= 3% | 0.169% (2.0 mV) at 43.1 mW on the workload, fed at every TopMetal1 pin (no chip feed points given yet) | r07, 7fda196 |
 | DRC and LVS | no marker | DRC (main and extra rules) and LVS pass; no router marker, no antenna violation | r06, 925a532 |
 | size | about 31,000 instances, ten SRAMs | 28,283 cells at synthesis less buffers and ties; 39,269 placed instances with 6,426 tie cells | r01, c965234; r02, 536a3b8 |
 | long-span rate, drain active | >= 750 permille | 750 | r06, 925a532 |
 | long-span rate, drain idle | >= 1000 permille | 1000 | r06, 925a532 |
-| bench, coverage, mutants, gate simulation | pass, 90% lines and branches | bench, coverage (100% lines and branches), mutants pass; gate simulation passes on the synthesized netlist, the final one did not read | r06, 925a532 |
+| bench, coverage, mutants, gate simulation | pass, 90% lines and branches | bench, coverage (100% lines and branches) and mutants pass (r06); gate simulation passes on the synthesized and the final netlist (r07) | r06, 925a532; r07, 7fda196 |
 
 ## Open items
 
-Every miss of run r06 stands in `signoff/pending` with its figure.
+Every miss stands in `signoff/pending` with its figure.
 
 - Names: the clock-tree hooks of r06 gave nets the names of their buffers, so
-  the final netlist did not read into Yosys or Icarus and the parasitics left
-  103 clock nets without RC. Gate simulation of the final netlist,
-  equivalence, the RTL match, structure, crossings, power, IR drop, the
-  final-netlist four-state simulation and the scan flush therefore did not
-  run in r06 (most passed in r04 on the stock tree). The hooks now name the
-  nets apart; no full run has been made with that change.
-- Hold: four scan inputs and one chain step miss hold by up to 0.107 ns (43
-  endpoints at the fast corner). Hold was repaired with placement parasitics
-  only.
+  in r06 the final netlist did not read and gate simulation, equivalence, the
+  RTL match, structure, crossings, parasitics, power and IR drop failed. The
+  hooks now name the nets apart. Run r07 took r06's placement through the
+  mended tree, routing and the final report and passed all of those checks,
+  with setup +0.423 ns; a whole `make signoff` with the change has not been
+  made, and r07 repeated neither DRC nor LVS.
+- Hold: `scan_in[1]` into the first flop of chain 1 misses by 0.031 ns at the
+  fast corner and 0.004 ns at the typical (r07). Hold was repaired with
+  placement parasitics only.
 - Electrical: eight slew and seven capacitance pins over at the slow corner on
   nets detoured around the bank columns, and the tile SRAM's `A_DOUT[45]` at
   75.4 fF against the 64 fF that its Liberty means (the kit writes the limit
