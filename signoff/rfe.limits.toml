@@ -98,3 +98,9 @@ min = 750
 [[goal]]
 figure = "bench_span_rate_idle_permille"
 min = 1000
+
+# outline, fixed at RTL freeze: the die that 52% starting utilization and a 1.6:1 core give the frozen netlist (2,447.52 x 1,542.24 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 3774700
