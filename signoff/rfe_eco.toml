@@ -1,0 +1,116 @@
+include = "signoff/rfe.limits.toml"
+design = "design.json"
+patience = 4
+
+# start is the frozen flow's variant, variant the ECO's
+[vars]
+start = "base"
+variant = "eco"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/rfe/$start/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/rfe/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/rfe/$variant/6_final.gds"
+
+# late release: Metal1 to Metal5 capacitance times 1.12, rules written by scripts/kit_update.py (make kit-update)
+
+[[corner]]
+name = "slow_1p08V_125C"
+rcx = "build/kit_update/rcx/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx = "build/kit_update/rcx/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx = "build/kit_update/rcx/IHP_rcx_patterns.rules"
+
+# the ECO starts from the frozen routed database
+
+[frozen]
+start = "build/flow/results/ihp-sg13g2/rfe/$start/6_final.odb"
+keep = ["logic", "pins", "pin_order", "outline"]
+reason = "the late release is closed by an ECO on the frozen layout, which keeps its function, its pins and their order, and its outline"
+
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rfe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfe.sdc"]
+
+# memories
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# structure
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[96]", "cmd_data[97]", "cmd_data[98]", "cmd_data[99]", "cmd_data[100]", "cmd_data[101]", "cmd_data[102]", "cmd_data[103]", "cmd_data[104]", "cmd_data[105]", "cmd_data[106]", "cmd_data[107]", "cmd_data[108]", "cmd_data[109]", "cmd_data[110]", "cmd_data[111]", "cmd_data[112]", "cmd_data[113]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits 113 to 96 of every command word are reserved, and no register field lies above bit 1, so the interface ignores these bits"
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-flop synchronizers in each domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "scan shift bypasses the reset synchronizers so that the resets come straight from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_level", "u_reg_bridge.acknowledge_level", "u_regs.irq"]
+reason = "four-phase request and acknowledge levels and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_write", "u_reg_bridge.hold_addr", "u_reg_bridge.hold_wdata", "u_reg_bridge.rdata_hold"]
+reason = "register payload held stable from before the request level rises until after the acknowledge falls, and loaded on the synchronized level's edge"
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis, and the RTL ties scan_out low"
+
+# coverage
+
+[[coverage.exclude]]
+module = "rfe_reset_sync"
+text = ["test_mode ? rst_n : stage2"]
+reason = "test_mode is held low in functional operation, and the synchronizer bypass serves scan shift only"
+
+[[coverage.exclude]]
+module = "rfe_span_order"
+text = ["give_index + 1'b1", "take_index + 1'b1"]
+reason = "with NUM_STEPPERS at 1 the index is always the last, so the increment arm is never taken"
+
+[[coverage.exclude]]
+module = "rfe_stepper"
+text = ["if (trap_valid) begin"]
+reason = "the stepper's clock gate opens in IDLE only while trap_valid is high, so IDLE never sees trap_valid low at a clock edge outside scan shift"
+
+[[coverage.exclude]]
+module = "rfe_stepper"
+text = ["default: begin"]
+reason = "the state register holds only the seven named codes; no input leads to the eighth"
