@@ -16,10 +16,11 @@ export VERILOG_INCLUDE_DIRS = $(call design_field,inc)
 export SDC_FILE = $(RFE_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 
-# macros; their Liberty comes from run-time copies (see mk/flow.mk)
+# macros: layout views from the platform, Liberty from the kit's own SRAM views, since the platform's
+# copies give the data-out capacitance limit as a string that the resizer cannot read
 SRAM_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 SRAM_VIEWS = $(FLOW_HOME)/platforms/$(PLATFORM)
-SRAM_LIBS = $(WORK_HOME)/kit
+SRAM_LIBS = $(PDK_ROOT)/$(PLATFORM)/libs.ref/sg13g2_sram/lib
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_NAMES),$(SRAM_VIEWS)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAM_NAMES),$(SRAM_LIBS)/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
@@ -75,6 +76,8 @@ export POST_GLOBAL_ROUTE_TCL = $(RFE_FLOW_DIR)/route_antennas.tcl
 # the stock repair after global routing has no ratio margin, so the hook repairs in its place
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# slew, capacitance and hold repaired again on extracted parasitics, then routed incrementally
+export POST_DETAIL_ROUTE_TCL = $(RFE_FLOW_DIR)/route_repair.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 # plain fill only, since the kit's decap cells break M1.b beside routed wires
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
@@ -90,4 +93,5 @@ $(RFE_RESULTS)/2_4_floorplan_pdn.odb: $(addprefix $(RFE_FLOW_DIR)/,pdn.tcl check
 $(RFE_RESULTS)/3_3_place_gp.odb: $(RFE_FLOW_DIR)/scan_stitch.tcl
 $(RFE_RESULTS)/3_5_place_dp.odb: $(RFE_FLOW_DIR)/check_place.tcl
 $(RFE_RESULTS)/4_1_cts.odb: $(addprefix $(RFE_FLOW_DIR)/,cts_pre.tcl cts_sram_detach.tcl cts_regions.tcl post_cts.tcl cts_balance.tcl cts_sram_branch.tcl cts_delay.tcl)
-$(RFE_RESULTS)/5_1_grt.odb: $(RFE_FLOW_DIR)/route_antennas.tcl
+$(RFE_RESULTS)/5_1_grt.odb: $(addprefix $(RFE_FLOW_DIR)/,route_global.tcl route_antennas.tcl)
+$(RFE_RESULTS)/5_2_route.odb: $(RFE_FLOW_DIR)/route_repair.tcl

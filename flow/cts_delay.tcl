@@ -11,7 +11,8 @@ foreach pin [get_fanin -to [get_ports {cmd_ready vid_valid vid_data[*] vid_last}
 set port_pins [lsort -unique $port_pins]
 
 # root delay: the register tree, without the SRAM branch, is held back behind sg13g2_buf_16
-# stages at the port until its latest register is between 2.88 and 2.96 ns at the slow corner
+# stages at the port until its latest register is between 2.80 and 2.88 ns at the slow corner.
+# That leaves 0.12 ns under the 3.0 ns cap for the late kit's 12% more wire capacitance.
 set register_pins {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
     if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -25,7 +26,7 @@ set sram_trunk_head [$::rfe_cts_block findInst sram_clock_trunk_1]
 set delay_stages 0
 while {$delay_stages < 12} {
     lassign [arrival_figures $register_pins] register_mean register_min register_max
-    if {$register_max >= 2.88} {
+    if {$register_max >= 2.80} {
         break
     }
     set loads {}
@@ -35,7 +36,7 @@ while {$delay_stages < 12} {
         }
     }
     clock_delay_buffer $clock_port_net $loads clock_root_delay $port_location sg13g2_buf_16
-    if {[lindex [arrival_figures $register_pins] 2] > 2.96} {
+    if {[lindex [arrival_figures $register_pins] 2] > 2.88} {
         clock_remove_buffer [clock_driver [[[lindex $loads 0] getInst] findITerm A] getNet]]
         break
     }

@@ -13,10 +13,12 @@ ROW_HEIGHT = 3.78
 TRACK = 0.48
 DBU = 1000
 
-UTILIZATION = 0.52
-ASPECT = 1.6
+# outline fixed at RTL freeze: 52% utilization of the frozen netlist at 1.6:1 gave this core
+CORE_WIDTH = 2427.36
+CORE_HEIGHT = 1519.56
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
+UTILIZATION_MAX = 0.56
 
 WEST_ZONE = 400.0
 SPINE = 300.0
@@ -216,9 +218,12 @@ def main():
             raise SystemExit(f"floorplan: expected {count} instances of {master}, found {len(macros.get(master, []))}")
 
     # core size
-    core_area = (cell_area + macro_area) / UTILIZATION
-    width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH, up=True)
-    height = snap(width / ASPECT, ROW_HEIGHT, up=True)
+    width = CORE_WIDTH
+    height = CORE_HEIGHT
+    utilization = (cell_area + macro_area) / (width * height)
+    if utilization > UTILIZATION_MAX:
+        raise SystemExit(f"floorplan: the netlist fills {utilization:.1%} of the fixed core, more than "
+                         f"{UTILIZATION_MAX:.0%}; the outline no longer holds this netlist")
     bank = masters[BANK]
     mask = masters[MASK]
     tile = masters[TILE]
@@ -299,20 +304,24 @@ def main():
             f"$blockage setMaxDensity {CHANNEL_DENSITY}",
         ]
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
+    spine = (snap(left_x + bank["width"] + HALO_OTHER, SITE_WIDTH, up=True), core["y0"],
+             snap(right_x - HALO_OTHER, SITE_WIDTH), snap(channels[-1][4] + bank["height"] + HALO_OTHER, ROW_HEIGHT, up=True))
     (out / "keepouts.tcl").write_text("\n".join(keepouts) + "\n")
 
     summary = {
         "cell_area_um2": round(cell_area, 1), "macro_area_um2": round(macro_area, 1),
-        "flops": flops, "buffers_left_out": buffers, "ties": ties, "utilization": UTILIZATION, "aspect": ASPECT,
+        "flops": flops, "buffers_left_out": buffers, "ties": ties, "utilization": round(utilization, 4),
+        "aspect": round(width / height, 4),
         "core": core, "die": die, "core_width_um": width, "core_height_um": height,
         "west_zone_um": WEST_ZONE, "spine_um": SPINE, "channel_um": CHANNEL,
         "columns_x": [left_x, right_x], "macros": macro_records,
         "channels": [{"pair": p, "box": [x0, y0, x1, y1]} for p, x0, y0, x1, y1 in channels],
+        "spine": list(spine),
         "pin_sides": sides,
     }
     (out / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"floorplan: cells {cell_area:.0f} um2 ({flops} flops as scan, {ties} ties, {buffers} buffers left out), "
-          f"macros {macro_area:.0f} um2, core {width:.2f} x {height:.2f} um")
+          f"macros {macro_area:.0f} um2, core {width:.2f} x {height:.2f} um at {utilization:.1%}")
 
 
 if __name__ == "__main__":

@@ -10,12 +10,16 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: Metal1 rails joined straight to TopMetal1 straps, which are the block's supply pins.
-# Metal5 stays free for signals over the logic, since it is the only horizontal layer across the SRAMs.
+# core grid: Metal1 rails joined straight to the TopMetal1 straps, which are the block's supply pins,
+# and Metal5 straps across the rows joined to TopMetal1.
+# The Metal5 straps lie in the middle of a row, clear of the Metal5 landings of the rail stacks. A strap
+# that covers or nears a rail blocks its stacks, and pdngen's channel repair then never ends.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 1.4 -spacing 47.74 -pitch 98.28 -offset 23.87
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 46.0 -pitch 100.0 -offset 23.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid: Metal5 straps every 20 um of each net cross the Metal4 supply pins. VDD! only covers the
 # 38.8 um next to the pin edge, so the pitch must stay well below that.

@@ -5,16 +5,10 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/rfe/$(FLOW_VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
 
-# SRAM Liberty as run-time copies: the kit states the output capacitance limit as 6.4e-14 in a library
-# whose unit is the picofarad, which stops the resizer, so the copies carry the intended 64 fF
-FLOW_KIT = $(FLOW_WORK)/kit
+# SRAM Liberty as the kit gives it
+FLOW_SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 FLOW_SRAM_LIBS = $(foreach sram,512x64 256x64 64x64,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
-	$(FLOW_KIT)/RM_IHPSG13_1P_$(sram)_c2_bm_bist_$(corner).lib))
-
-$(FLOW_KIT)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
-	mkdir -p $(@D)
-	sed -e 's/max_capacitance\( *\): *"6\.4e-14"/max_capacitance\1: 0.064/' $< > $@
-	grep -q 'max_capacitance *: 0.064' $@
+	$(FLOW_SRAM_LIB_DIR)/RM_IHPSG13_1P_$(sram)_c2_bm_bist_$(corner).lib))
 
 .PHONY: synth floorplan place cts route gds
 

@@ -9,6 +9,10 @@ OWN_BANNED_ENFORCE ?= 0
 OWN_PLACED_ODB ?= $(OWN_RESULTS)/3_place.odb
 OWN_CTS_ODB ?= $(OWN_RESULTS)/4_cts.odb
 OWN_SPEF ?=
+# sign-off's extracted parasitics by corner; when given, the clock and port figures are read on the final database
+OWN_SPEF_DIR ?=
+own_spef = $(if $(OWN_SPEF_DIR),$(OWN_SPEF_DIR)/$(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C))).spef,$(OWN_SPEF))
+OWN_CLOCK_ODB = $(if $(OWN_SPEF_DIR),$(OWN_LAYOUT_ODB),$(OWN_CTS_ODB))
 OWN_FLOORPLAN_ODB ?= $(OWN_RESULTS)/2_1_floorplan.odb
 OWN_LAYOUT_ODB ?= $(OWN_RESULTS)/6_final.odb
 OWN_GDS ?= $(OWN_RESULTS)/6_final.gds
@@ -27,8 +31,8 @@ $(OWN_CELLS): $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 	! grep -q 'buf (Q\(_N\)\{0,1\}, int_fwire_IQ' $@.tmp
 	mv $@.tmp $@
 
-.PHONY: own-checks xcheck xcheck-rtl xcheck-synth xcheck-final banned-cells scan-flush clock-figures layout-figures port-timing
-own-checks: xcheck banned-cells scan-flush clock-figures layout-figures port-timing
+.PHONY: own-checks xcheck xcheck-rtl xcheck-synth xcheck-final banned-cells scan-flush clock-figures layout-figures port-timing size-count
+own-checks: xcheck banned-cells scan-flush clock-figures layout-figures port-timing size-count
 
 xcheck: xcheck-rtl xcheck-synth xcheck-final
 
@@ -41,6 +45,9 @@ xcheck-synth: $(OWN_CELLS)
 xcheck-final: $(OWN_CELLS)
 	$(OWN_PYTHON) scripts/xcheck.py --netlist $(OWN_FINAL_NETLIST) --cells $(OWN_CELLS) --out $(OWN_OUT)/xcheck/final
 
+size-count:
+	$(OWN_OPENROAD) -python scripts/size_count.py $(OWN_LAYOUT_ODB)
+
 banned-cells:
 	$(OWN_OPENROAD) -python scripts/banned_cells.py $(OWN_BANNED_DESIGN) $(if $(filter 1,$(OWN_BANNED_ENFORCE)),--enforce)
 
@@ -51,7 +58,9 @@ scan-flush: $(OWN_CELLS)
 clock-figures:
 	@mkdir -p $(OWN_OUT)
 	@status=0; for corner in slow typical fast; do \
-	  RFE_CORNER=$$corner RFE_ODB=$(OWN_CTS_ODB) RFE_SDC=$(OWN_SDC) RFE_SPEF=$(OWN_SPEF) \
+	  case $$corner in slow) spef="$(call own_spef,slow)";; typical) spef="$(call own_spef,typical)";; fast) spef="$(call own_spef,fast)";; esac; \
+	  if [ -n "$(OWN_SPEF_DIR)" ] && [ ! -f "$$spef" ]; then echo "clock_figures: FAIL, no parasitics $$spef"; status=1; continue; fi; \
+	  RFE_CORNER=$$corner RFE_ODB=$(OWN_CLOCK_ODB) RFE_SDC=$(OWN_SDC) RFE_SPEF=$$spef \
 	    $(OWN_OPENROAD) -exit scripts/clock_figures.tcl > $(OWN_OUT)/clock_figures_$$corner.log 2>&1 || status=1; \
 	  grep '^clock_figures: ' $(OWN_OUT)/clock_figures_$$corner.log \
 	    || { echo "clock_figures: FAIL, no figures at the $$corner corner, see $(OWN_OUT)/clock_figures_$$corner.log"; status=1; }; \
@@ -88,14 +97,14 @@ own-bad-inputs: $(OWN_CELLS)
 
 # ports against the neighbours' trees: 3.0 ns at the slow corner, scaled at the fast one by the
 # block's own mean register arrival
-OWN_PORT_ODB ?= $(OWN_CTS_ODB)
+OWN_PORT_ODB ?= $(OWN_CLOCK_ODB)
 port-timing:
 	@mkdir -p $(OWN_OUT)
-	@RFE_CORNER=slow RFE_ODB=$(OWN_PORT_ODB) RFE_SPEF=$(OWN_SPEF) \
+	@RFE_CORNER=slow RFE_ODB=$(OWN_PORT_ODB) RFE_SPEF=$(call own_spef,slow) \
 	  $(OWN_OPENROAD) -exit scripts/port_timing.tcl > $(OWN_OUT)/port_timing_slow.log 2>&1; status=$$?; \
 	grep '^port_timing: ' $(OWN_OUT)/port_timing_slow.log || { echo "port_timing: FAIL, no result at the slow corner"; exit 1; }; \
 	mean=$$(sed -n 's/^port_timing: slow  register mean \([0-9.]*\) ns.*/\1/p' $(OWN_OUT)/port_timing_slow.log); \
-	RFE_CORNER=fast RFE_ODB=$(OWN_PORT_ODB) RFE_SPEF=$(OWN_SPEF) RFE_SLOW_MEAN=$$mean \
+	RFE_CORNER=fast RFE_ODB=$(OWN_PORT_ODB) RFE_SPEF=$(call own_spef,fast) RFE_SLOW_MEAN=$$mean \
 	  $(OWN_OPENROAD) -exit scripts/port_timing.tcl > $(OWN_OUT)/port_timing_fast.log 2>&1 || status=1; \
 	grep '^port_timing: ' $(OWN_OUT)/port_timing_fast.log || { echo "port_timing: FAIL, no result at the fast corner"; exit 1; }; \
 	exit $$status

@@ -2,6 +2,8 @@
 SIGNOFF_VARIANT ?= base
 SIGNOFF_OUT ?= build/signoff/rfe
 SIGNOFF_CORES ?= 8
+# --record writes runs/signoff.csv, for the run that closes a change
+SIGNOFF_ARGS ?=
 SIGNOFF_PENDING = signoff/pending
 SIGNOFF_RESULTS = build/flow/results/ihp-sg13g2/rfe/$(SIGNOFF_VARIANT)
 ROUTE_CORES ?= 8
@@ -23,7 +25,7 @@ signoff-flow:
 signoff-checks:
 	@test -n "$(OWN_CHECK_TARGETS)" || { echo "make signoff: FAIL, no own checks found under own-checks in mk/own.mk"; exit 1; }
 	@status=0; \
-	$(SIGNOFF) run signoff/rfe.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/rfe.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECK_TARGETS); do \
 	  if $(MAKE) --no-print-directory $$check OWN_RESULTS=$(SIGNOFF_RESULTS); then \
 	    echo "own check $$check: PASS"; \

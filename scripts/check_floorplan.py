@@ -13,6 +13,8 @@ ROOT = Path(__file__).resolve().parent.parent
 
 UTILIZATION = (0.50, 0.54)
 ASPECT = (1.55, 1.65)
+DIE = (2447.52, 1542.24)
+DIE_AREA_MAX = 3774700
 WEST_PORTS = ("cmd_", "reg_", "clk_", "rst_", "scan_", "test_")
 EAST_PORTS = ("vid_",)
 CHAINS = 9
@@ -73,6 +75,7 @@ puts $out "\"pins\": \[[join $pins ,]\],"
 # supply wiring by layer, and the vias from Metal4 up
 set layers {}
 set vias {}
+set metal5 {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach wire [$net getSWires] {
@@ -86,11 +89,14 @@ foreach net [$block getNets] {
                 }
             } else {
                 lappend layers "\"[[$b getTechLayer] getName]\""
+                if {[[$b getTechLayer] getName] eq "Metal5" && [$b getDY] >= $dbu && [$b getDX] > 10 * [$b getDY]} {
+                    lappend metal5 "{\"net\": \"[$net getName]\", \"box\": [box $b]}"
+                }
             }
         }
     }
 }
-puts $out "\"supply_layers\": \[[join [lsort -unique $layers] ,]\], \"metal4_vias\": \[[join $vias ,]\],"
+puts $out "\"supply_layers\": \[[join [lsort -unique $layers] ,]\], \"metal4_vias\": \[[join $vias ,]\], \"metal5_straps\": \[[join $metal5 ,]\],"
 
 # scan chains from each scan_in to its scan_out, with the clock port behind each flop
 proc clock_port {iterm} {
@@ -226,6 +232,11 @@ def main():
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in facts["macros"])
     start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / (width * height)
     placed = (facts["cell_area"] + macro_area) / (width * height)
+    die = facts["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    check(abs(die_width - DIE[0]) < 0.001 and abs(die_height - DIE[1]) < 0.001,
+          f"die {die_width:.2f} x {die_height:.2f} um, fixed outline {DIE[0]:.2f} x {DIE[1]:.2f} um")
+    check(die_width * die_height <= DIE_AREA_MAX, f"die area {die_width * die_height:,.0f} um2, at most {DIE_AREA_MAX:,} um2")
     check(ASPECT[0] <= width / height <= ASPECT[1], f"core {width:.1f} x {height:.1f} um, aspect {width / height:.3f}")
     check(UTILIZATION[0] <= start <= UTILIZATION[1], f"starting utilization {100 * start:.1f}% (placed {100 * placed:.1f}%)")
 
@@ -278,6 +289,15 @@ def main():
     check(flow.get("MAX_ROUTING_LAYER") == "Metal5", f"signal routing up to {flow.get('MAX_ROUTING_LAYER')}")
     check(flow.get("MIN_ROUTING_LAYER") in ("Metal1", "Metal2"), f"signal routing from {flow.get('MIN_ROUTING_LAYER')}")
     check("TopMetal2" not in facts["supply_layers"], f"supply wiring on {', '.join(facts['supply_layers'])}")
+
+    # Metal5 straps of the core grid over the logic, outside every macro
+    def over_macro(strap):
+        x0, y0, x1, y1 = strap["box"]
+        return any(x0 < m["box"][2] and m["box"][0] < x1 and y0 < m["box"][3] and m["box"][1] < y1 for m in facts["macros"])
+    logic_straps = [strap for strap in facts["metal5_straps"] if not over_macro(strap)]
+    for net in ("VDD", "VSS"):
+        count = sum(1 for strap in logic_straps if strap["net"] == net)
+        check(count >= 10, f"{count} {net} Metal5 straps of the core grid over the logic")
     check(all(p["layer"] != "TopMetal2" for p in facts["pins"]), "no pin on TopMetal2")
 
     # scan chains

@@ -19,12 +19,13 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_db $::env(RFE_ODB)
 read_liberty $platform/lib/$cell_view.lib
 foreach size {512x64 256x64 64x64} {
-    read_liberty $platform/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_view.lib
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_view.lib
 }
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(RFE_SDC)
 source $platform/setRC.tcl
+set_wire_rc -clock -layer Metal4
 if {[info exists ::env(RFE_SPEF)] && $::env(RFE_SPEF) ne ""} {
     read_spef $::env(RFE_SPEF)
 } else {

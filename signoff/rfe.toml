@@ -31,12 +31,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# the kit states the SRAM data-out capacitance limit as 6.4e-14 in a picofarad library, which no cell meets
-
-[[timing.macro_pin]]
-name = ["*u_macro/A_DOUT*"]
-reason = "the SRAM Liberty gives max_capacitance 6.4e-14 pF on A_DOUT, a unit slip for 0.064 pF; the flow repairs to 0.064 pF"
-
 # structure
 
 [[allow]]
@@ -97,3 +91,27 @@ reason = "the stepper's clock gate opens in IDLE only while trap_valid is high, 
 module = "rfe_stepper"
 text = ["default: begin"]
 reason = "the state register holds only the seven named codes; no input leads to the eighth"
+
+# bound assertions
+
+# The main bench stays at the ports, so that it runs on the netlists too. This copy adds assertions bound to every
+# sg13g2_slgcp_1 and to rfe_reg_bridge, which attach only where those modules are instantiated.
+
+[[extra_bench]]
+top = "rfe_tb"
+files = ["tb/rfe_port_checker.sv", "tb/rfe_gate_checker.sv", "tb/rfe_bridge_checker.sv", "tb/rfe_tb.sv", "tb/rfe_binds.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=cases +cases=smoke,commands,rop_all,random_mix +stall_permille=1 +stall_max=2000 +seed=1",
+  "+test=cases +cases=brush_phase,tile_widths,mask_widths,width_masks +seed=2",
+  "+test=cases +cases=load_order,sloped,empty +stall_permille=1 +stall_max=2000 +seed=3",
+  "+test=cases +cases=extreme,overlap,workload +gap_pct=0 +ready_pct=100 +seed=4",
+  "+test=cases +cases=err_orphan_edges,err_lost_edges,err_lost_edges_band_end,err_lost_edges_next,err_opcode,err_no_band,err_band_sequence,err_geometry +seed=5",
+  "+test=cases +cases=handoff,random_mix +stall_permille=2 +stall_max=6000 +seed=6",
+  "+test=cases +cases=tile_widths,mask_widths,sloped +gap_pct=0 +ready_pct=100 +seed=12",
+  "+test=regs +seed=7",
+  "+test=resets +cases=handoff +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+  "+test=resets +cases=load_order +seed=11",
+  "+test=reset_sweep +seed=9",
+  "+test=workload +seed=10",
+]
