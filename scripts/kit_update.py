@@ -11,6 +11,8 @@ REQUIRED_BANNED = {"sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlyga
 CAP_SCALE = 1.12
 SCALED_METALS = {1, 2, 3, 4, 5}
 SCALED_LAYERS = {f"Metal{n}" for n in SCALED_METALS}
+# sign-off reads the slow corner at maximum and the fast one at minimum RC, about 11% off the rules
+CORNER_RC = {"max": 1.11, "min": 0.89}
 STDCELL_VIEWS = ["sg13g2_stdcell_slow_1p08V_125C", "sg13g2_stdcell_typ_1p20V_25C", "sg13g2_stdcell_fast_1p32V_m40C"]
 
 
@@ -182,8 +184,9 @@ def scale_set_rc(source, target):
 
 # capacitance in the extraction rules
 
-def scale_rules(source, target):
-    """Scale the coupling and fringe columns of every capacitance table of Metal1 to Metal5."""
+def scale_rules(source, target, corner=1.0):
+    """Scale the coupling and fringe columns of every capacitance table of Metal1 to Metal5, and
+    capacitance and resistance of every layer by the corner factor."""
     out = []
     metal = None
     scaling = False
@@ -193,16 +196,21 @@ def scale_rules(source, target):
         header = re.match(r"Metal\s+(\d+)\s+(RESOVER|OVER|UNDER|DIAGUNDER|OVERUNDER)\b", line)
         if header:
             metal = int(header.group(1))
-            scaling = header.group(2) != "RESOVER" and metal in SCALED_METALS
+            resistance_only = header.group(2) == "RESOVER"
+            scaling = not resistance_only and metal in SCALED_METALS
         elif line.startswith("DIST count") and scaling:
             tables += 1
-        elif line.startswith("END DIST") or line.startswith("WIDTH Table"):
-            pass
-        elif scaling and re.match(r"^[0-9.eE+-]+(\s+[0-9.eE+-]+){3}\s*$", line):
-            # columns: spacing, coupling, fringe, resistance
+        elif metal and re.match(r"^[0-9.eE+-]+(\s+[0-9.eE+-]+){3}\s*$", line):
+            # columns: spacing, coupling, fringe and resistance; in RESOVER tables the third is unused
             spacing, coupling, fringe, resistance = line.split()
-            line = f"{spacing} {float(coupling) * CAP_SCALE:.6g} {float(fringe) * CAP_SCALE:.6g} {resistance}"
-            rows += 1
+            scale = corner * (CAP_SCALE if scaling else 1.0)
+            if not resistance_only:
+                coupling = f"{float(coupling) * scale:.6g}"
+                fringe = f"{float(fringe) * scale:.6g}"
+            if corner != 1.0:
+                resistance = f"{float(resistance) * corner:.6g}"
+            line = f"{spacing} {coupling} {fringe} {resistance}"
+            rows += scaling
         out.append(line)
     if tables == 0 or rows == 0:
         fail(f"no capacitance table of Metal1 to Metal5 found in {source}")
@@ -276,6 +284,11 @@ def main():
     (args.out / "rcx").mkdir(exist_ok=True)
     tables, rows = scale_rules(rules, args.out / "rcx" / "IHP_rcx_patterns.rules")
     print(f"kit_update: sign-off rules, {tables} tables and {rows} rows of Metal1 to Metal5 scaled")
+
+    # the ECO's own timing at the corners' RC
+    for name, factor in CORNER_RC.items():
+        scale_rules(rules, args.out / "rcx" / f"IHP_rcx_patterns_{name}.rules", factor)
+        print(f"kit_update: {name} RC rules, the updated ones with RC times {factor}")
     print(f"kit_update: pass, {len(banned)} banned cells, updated kit in {args.out}")
 
 

@@ -1,0 +1,156 @@
+# banned cells out, timing repaired with allowed cells, on the routed frozen database
+set platform $::env(ECO_PLATFORM)
+set sram_libs $::env(ECO_SRAM_LIBS)
+read_db $::env(ECO_ODB)
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach size {512x64 256x64 64x64} {
+    read_liberty -corner slow $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+# nets that the edits touch get placement estimates; the others keep their extracted parasitics
+est::set_parasitics_src placement
+
+set banned [split [string trim [read [open $::env(ECO_DONT_USE)]]] "\n"]
+set_dont_use [concat $banned {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# the start, to find the touched nets at the end
+set block [ord::get_db_block]
+set before_inst [dict create]
+foreach inst [$block getInsts] {
+    dict set before_inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set before_net [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before_net [$net getName] [net_pins $net]
+    }
+}
+
+remove_fillers
+
+# allowed sizes in place of the banned ones
+# The delay gates become buffers of drive 2, and hold repair below adds the delay that they gave.
+set sizes {
+    sg13g2_buf_1 sg13g2_buf_2
+    sg13g2_inv_1 sg13g2_inv_2
+    sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+    sg13g2_dlygate4sd1_1 sg13g2_buf_2
+    sg13g2_dlygate4sd2_1 sg13g2_buf_2
+    sg13g2_dlygate4sd3_1 sg13g2_buf_2
+}
+if {[lsort [dict keys $sizes]] ne [lsort $banned]} {
+    error "eco_swap: the size table does not cover the banned cells $banned"
+}
+set swapped [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $sizes $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+        dict incr swapped $master
+    }
+}
+dict for {master count} $swapped {
+    puts [format "eco_swap: %-24s -> %-18s %6d" $master [dict get $sizes $master] $count]
+}
+
+# legalize the given cells only: the others are locked around the placer
+proc legalize {movable} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+set movable [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_inst $name] && [lindex [dict get $before_inst $name] 0] ne [[$inst getMaster] getName]} {
+        dict set movable $name 1
+    }
+}
+legalize $movable
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# repair with allowed cells; hold buffers go in front of the capture pins
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -allow_setup_violations
+
+# new and resized cells to legal sites
+set movable [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_inst $name]} {
+        dict set movable $name 1
+    } else {
+        lassign [dict get $before_inst $name] master x y orient
+        if {$master ne [[$inst getMaster] getName]} {
+            dict set movable $name 1
+        }
+    }
+}
+legalize $movable
+check_placement -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# touched nets: new, or with a pin that moved, changed cell or changed net
+set moved [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before_inst $name] || [dict get $before_inst $name] ne $now} {
+        dict set moved $name 1
+    }
+}
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set pins [net_pins $net]
+    set changed [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne $pins}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed} {
+        lappend touched $name
+    }
+}
+set file [open $::env(ECO_TOUCHED) w]
+puts $file [join $touched "\n"]
+close $file
+puts "eco_swap: [dict size $moved] cells added, moved or resized, [llength $touched] nets touched"
+
+write_db $::env(ECO_OUT)
