@@ -368,11 +368,13 @@ clock-to-output table, the latest arrival, and each input one setup and one
 hold value against its clock. The clock pins carry the earliest and latest
 clock pin of the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-``make views-check`` holds each LEF to the pin plan (every port, edge, layer
-and place within half a Metal3 track, supply pins on TopMetal1 alone, nothing
-on TopMetal2) and times setup, hold, clock-to-output and clock insertion arcs
-of each model against the block with its extracted parasitics at the same
-corner. They must agree within 0.020 ns. The output arcs lump the block's net
+``make views-check`` holds each LEF to the pin plan and the netlist view
+(every port, edge, layer and place within half a Metal3 track, supply pins on
+TopMetal1 alone, nothing on TopMetal2), requires each SDC view to give the
+same endpoints and worst slacks at the slow corner as the block's own
+constraints in its mode, and times setup, hold, clock-to-output and clock
+insertion arcs of each model against the block with its extracted parasitics
+at the same corner. Those must agree within 0.020 ns. The output arcs lump the block's net
 from its port buffer to the pin into a capacitance and leave out its
 resistance times the chip's load, which is why the check allows more than
 rounding. The arc figures of the closing databases are (closing run).

@@ -104,11 +104,18 @@ $$(VIEW_DIR_$(1))/sdc/rfe_%.sdc: $$(VIEW_ODB_FILE_$(1)) $$(VIEW_DIR_$(1))/spef/r
 views-$(1): $$(VIEW_ALL_$(1))
 	@echo "views: $(1) written to $$(VIEW_DIR_$(1))"
 
-# the LEF against the pin plan, and each Liberty against the block's own timing at its corner
+# the copies against their sources, the LEF against the pin plan and the netlist, each mode's SDC view
+# against the block's own constraints, and each Liberty against the block's own timing at its corner
 views-check-$(1): views-$(1) $(VIEW_WRAPPER)
 	@mkdir -p $$(VIEW_DIR_$(1))/check
 	@status=0; \
-	$(VIEW_PYTHON) scripts/views/check_lef.py $$(VIEW_DIR_$(1))/lef/rfe.lef || status=1; \
+	cmp $$(VIEW_GDS_FILE_$(1)) $$(VIEW_DIR_$(1))/gds/rfe.gds && cmp $$(VIEW_NETLIST_FILE_$(1)) $$(VIEW_DIR_$(1))/verilog/rfe.v \
+	  && echo "views-check: GDS and netlist are the database's own" || status=1; \
+	$(VIEW_PYTHON) scripts/views/check_lef.py $$(VIEW_DIR_$(1))/lef/rfe.lef --netlist $$(VIEW_DIR_$(1))/verilog/rfe.v || status=1; \
+	for mode in $(VIEW_MODES); do \
+	  VIEW_OPENROAD="$(VIEW_OPENROAD)" scripts/views/check_sdc.sh $$$$mode $$(VIEW_ODB_FILE_$(1)) \
+	    $$(VIEW_DIR_$(1))/spef/rfe_slow_1p08V_125C.spef $$(VIEW_DIR_$(1))/sdc/rfe_$$$$mode.sdc || status=1; \
+	done; \
 	for corner in $(VIEW_CORNERS); do \
 	  check=$$(VIEW_DIR_$(1))/check/$$$$corner; \
 	  VIEW_CORNER=$$$$corner VIEW_SOURCE=block VIEW_ODB=$$(VIEW_ODB_FILE_$(1)) \
@@ -172,6 +179,8 @@ views-bad-inputs: views-$(VIEW_BAD_DATABASE) $(VIEW_WRAPPER)
 	$(call view_must_fail,liberty,$(VIEW_PYTHON) scripts/views/check_liberty.py compare --corner fast_1p32V_m40C \
 		--lib $(VIEW_BAD_DIR)/lib/rfe_slow_1p08V_125C.lib --block $(VIEW_BAD)/fast.block.tsv \
 		--model $(VIEW_BAD)/slow_as_fast.model.tsv,MISS clock_to_output)
+	$(call view_must_fail,sdc,scripts/views/check_sdc.sh shift $(call view_file,$(VIEW_BAD_DATABASE),ODB,6_final.odb) \
+		$(VIEW_BAD_DIR)/spef/rfe_slow_1p08V_125C.spef $(VIEW_BAD_DIR)/sdc/rfe_func.sdc,times otherwise)
 	$(VIEW_OPENROAD) -python scripts/views/bad_inputs.py odb $(call view_file,$(VIEW_BAD_DATABASE),ODB,6_final.odb) \
 		$(VIEW_BAD)/rfe.odb > $(VIEW_BAD)/rfe.odb.log 2>&1
 	$(call view_must_fail,pin_order_database,$(VIEW_OPENROAD) -python scripts/pin_order.py check --odb $(VIEW_BAD)/rfe.odb,cmd_valid is at y)

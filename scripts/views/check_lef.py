@@ -42,9 +42,25 @@ def shapes(body):
     return found
 
 
+def netlist_ports(path):
+    text = Path(path).read_text()
+    module = re.search(r"^module\s+rfe\s*\(.*?^endmodule", text, re.S | re.M)
+    if not module:
+        sys.exit(f"check_lef: FAIL, no module rfe in {path}")
+    ports = set()
+    for msb, lsb, name in re.findall(r"^\s*(?:input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(\S+?)\s*;",
+                                     module.group(0), re.M):
+        if msb:
+            ports |= {f"{name}[{bit}]" for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1)}
+        else:
+            ports.add(name)
+    return ports
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
+    parser.add_argument("--netlist", help="netlist view whose ports must be the LEF's signal pins")
     args = parser.parse_args()
     if not Path(args.lef).is_file():
         sys.exit(f"check_lef: FAIL, {args.lef} not found")
@@ -115,6 +131,14 @@ def main():
             failures.append(f"{port} is on {layer}, the plan has {want['layer']}")
         if abs(centre - want["y"]) > tolerance:
             failures.append(f"{port} is at y {centre:.3f} um, the plan has {want['y']:.3f} um")
+
+    # the netlist view's ports
+    if args.netlist:
+        ports = netlist_ports(args.netlist)
+        for port in sorted(ports - set(signals)):
+            failures.append(f"{port} of the netlist is not in the LEF")
+        for port in sorted(set(signals) - ports):
+            failures.append(f"{port} of the LEF is not in the netlist")
 
     for failure in failures:
         print(f"check_lef: MISS {failure}")
