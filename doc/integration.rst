@@ -370,7 +370,8 @@ clock pin of the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 ``make views-check`` holds each LEF to the pin plan and the netlist view
 (every port, edge, layer and place within half a Metal3 track, supply pins on
-TopMetal1 alone, nothing on TopMetal2), requires each SDC view to give the
+TopMetal1 alone, nothing on TopMetal2), routes a wire from the die edge of a
+small chip to every signal pin of the abstract with OpenROAD's router, requires each SDC view to give the
 same endpoints and worst slacks at the slow corner as the block's own
 constraints in its mode, and times setup, hold, clock-to-output and clock
 insertion arcs of each model against the block with its extracted parasitics

@@ -6,6 +6,7 @@ VIEW_OPENROAD ?= openroad -no_init -no_splash -threads 4
 VIEW_PYTHON ?= python3
 VIEW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEW_TECH_LEF = $(VIEW_PLATFORM)/lef/sg13g2_tech.lef
+VIEW_CELL_LEF = $(VIEW_PLATFORM)/lef/sg13g2_stdcell.lef
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
 
@@ -112,6 +113,11 @@ views-check-$(1): views-$(1) $(VIEW_WRAPPER)
 	cmp $$(VIEW_GDS_FILE_$(1)) $$(VIEW_DIR_$(1))/gds/rfe.gds && cmp $$(VIEW_NETLIST_FILE_$(1)) $$(VIEW_DIR_$(1))/verilog/rfe.v \
 	  && echo "views-check: GDS and netlist are the database's own" || status=1; \
 	$(VIEW_PYTHON) scripts/views/check_lef.py $$(VIEW_DIR_$(1))/lef/rfe.lef --netlist $$(VIEW_DIR_$(1))/verilog/rfe.v || status=1; \
+	VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_CELL_LEF=$(VIEW_CELL_LEF) VIEW_LEF=$$(VIEW_DIR_$(1))/lef/rfe.lef \
+	  VIEW_WRAPPER=$(VIEW_WRAPPER) VIEW_ACCESS_REPORT=$$(VIEW_DIR_$(1))/check/pin_access.drc \
+	  $(VIEW_OPENROAD) -exit scripts/views/pin_access.tcl > $$(VIEW_DIR_$(1))/check/pin_access.log 2>&1; \
+	grep -E '^pin_access: |ERROR' $$(VIEW_DIR_$(1))/check/pin_access.log \
+	  && grep -q '^pin_access: PASS' $$(VIEW_DIR_$(1))/check/pin_access.log || status=1; \
 	for mode in $(VIEW_MODES); do \
 	  VIEW_OPENROAD="$(VIEW_OPENROAD)" scripts/views/check_sdc.sh $$$$mode $$(VIEW_ODB_FILE_$(1)) \
 	    $$(VIEW_DIR_$(1))/spef/rfe_slow_1p08V_125C.spef $$(VIEW_DIR_$(1))/sdc/rfe_$$$$mode.sdc || status=1; \
@@ -169,6 +175,10 @@ views-bad-inputs: views-$(VIEW_BAD_DATABASE) $(VIEW_WRAPPER)
 	@mkdir -p $(VIEW_BAD)
 	$(VIEW_PYTHON) scripts/views/bad_inputs.py lef $(VIEW_BAD_DIR)/lef/rfe.lef $(VIEW_BAD)/rfe.lef
 	$(call view_must_fail,lef,$(VIEW_PYTHON) scripts/views/check_lef.py $(VIEW_BAD)/rfe.lef,TopMetal2)
+	$(VIEW_PYTHON) scripts/views/bad_inputs.py buried $(VIEW_BAD_DIR)/lef/rfe.lef $(VIEW_BAD)/buried.lef
+	$(call view_must_fail,pin_access,VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_CELL_LEF=$(VIEW_CELL_LEF) \
+		VIEW_LEF=$(VIEW_BAD)/buried.lef VIEW_WRAPPER=$(VIEW_WRAPPER) VIEW_ACCESS_REPORT=$(VIEW_BAD)/buried.drc \
+		$(VIEW_OPENROAD) -exit scripts/views/pin_access.tcl,No access point)
 	VIEW_CORNER=fast_1p32V_m40C VIEW_SOURCE=block VIEW_ODB=$(call view_file,$(VIEW_BAD_DATABASE),ODB,6_final.odb) \
 		VIEW_SPEF=$(VIEW_BAD_DIR)/spef/rfe_fast_1p32V_m40C.spef VIEW_ARCS=$(VIEW_BAD)/fast.block.tsv \
 		$(VIEW_OPENROAD) -exit scripts/views/arc_timing.tcl > $(VIEW_BAD)/fast.block.log 2>&1

@@ -25,6 +25,19 @@ def bad_lef(good, bad):
     print(f"bad_inputs: {bad} has cmd_data[5] one track up, no vid_last, VDD on Metal5 and TopMetal2 in OBS")
 
 
+def buried_lef(good, bad):
+    text = Path(good).read_text()
+
+    # one pin 5 um inside the west edge, under the obstruction
+    moved = re.compile(r"(PIN cmd_data\[5\]\n.*?RECT\s+)([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", re.S)
+    text, count = moved.subn(lambda m: m.group(1) + " ".join(
+        f"{float(v) + (0 if i % 2 else 5.0):.3f}" for i, v in enumerate(m.groups()[1:])), text, count=1)
+    if count != 1:
+        sys.exit(f"bad_inputs: FAIL, the LEF {good} has no cmd_data[5]")
+    Path(bad).write_text(text)
+    print(f"bad_inputs: {bad} has cmd_data[5] 5 um inside the west edge")
+
+
 def bad_odb(good, bad):
     import odb
     db = odb.read_db(odb.dbDatabase.create(), str(good))
@@ -59,11 +72,11 @@ def bad_doc(good, bad):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("lef", "odb", "doc"))
+    parser.add_argument("kind", choices=("lef", "buried", "odb", "doc"))
     parser.add_argument("good")
     parser.add_argument("bad")
     args = parser.parse_args()
-    {"lef": bad_lef, "odb": bad_odb, "doc": bad_doc}[args.kind](args.good, args.bad)
+    {"lef": bad_lef, "buried": buried_lef, "odb": bad_odb, "doc": bad_doc}[args.kind](args.good, args.bad)
     return 0
 
 
