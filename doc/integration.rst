@@ -76,7 +76,7 @@ the formatter late. The insertion delay of the block's ``clk_reg`` tree is
 Port budgets
 ------------
 
-Every port was signed off with the drive, load and delays below. The delays
+Sign-off times every port with the delays and loads below. The delays
 count from the mean clock arrival at the block's registers, and the return
 direction of each link takes the same budget as its forward direction.
 
@@ -121,9 +121,12 @@ direction of each link takes the same budget as its forward direction.
      - 0, 20 ns
      - 20 fF
 
-Every input was driven by ``sg13g2_buf_4``. The chip must drive each input at
-least as strongly as that buffer next to the pin, and load each output with at
-most the load above. The input constraints of the timing models are single
+The table gives the functional mode. In shift mode every port takes 40% of
+the 50 ns period.
+
+Sign-off drives every input with ``sg13g2_buf_4``. The chip must drive each
+input at least as strongly as that buffer next to the pin, and load each
+output with at most the load above. The input constraints of the timing models are single
 values taken at a sharp edge at the pin, so they do not grow when a weaker
 driver gives a slower edge. The resets carry no input delay: they are
 asserted asynchronously and released through synchronizers in the block.
