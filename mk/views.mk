@@ -53,7 +53,7 @@ VIEW_ALL_$(1) = $$(VIEW_DIR_$(1))/gds/rfe.gds $$(VIEW_DIR_$(1))/lef/rfe.lef $$(V
 
 # a missing input is an error, never a skipped view
 $$(sort $$(VIEW_ODB_FILE_$(1)) $$(VIEW_GDS_FILE_$(1)) $$(VIEW_NETLIST_FILE_$(1))):
-	@echo "views: FAIL, $$@ of the database $(1) does not exist"; exit 1
+	@echo "FAIL, $$@ does not exist: the database $(1) has not been built"; exit 1
 
 $$(VIEW_DIR_$(1))/gds/rfe.gds: $$(VIEW_GDS_FILE_$(1))
 	@mkdir -p $$(@D)
@@ -85,7 +85,7 @@ $$(VIEW_DIR_$(1))/spef/rfe_%.spef: $$(VIEW_SPEF_DIR_$(1))/%.spef
 	cp $$< $$@
 
 $$(VIEW_SPEF_DIR_$(1))/%.spef:
-	@echo "views: FAIL, $$@ for the database $(1) does not exist"; exit 1
+	@echo "FAIL, $$@ does not exist: no parasitics of the database $(1)"; exit 1
 endif
 
 # one corner a session: with several loaded, a view takes another corner's clock-to-output
