@@ -3,7 +3,8 @@ Verification
 
 The block is verified at its ports by one self-checking testbench, ``rfe_tb``,
 written from the chapter Interface and the specification without reference to
-the RTL's internals. It instantiates ``rfe`` once, as ``dut``, with its default
+the RTL's internals. A second build of the same testbench adds assertions bound
+inside the design (section Bound assertions). It instantiates ``rfe`` once, as ``dut``, with its default
 parameters, and it runs in Verilator (``--binary --timing``) once for each run
 in the table below. A run passes when its last line is ``BENCH PASS``. Every
 mismatch prints a line that starts with ``BENCH FAIL`` and gives the time, the
@@ -95,6 +96,58 @@ where every port is settled and holds what the next rising edge sees.
      - Each output changes only at a rising edge of its own clock or at a
        reset edge. Verilator has two states, so this stands in for the
        four-state check that no output is unknown after reset.
+
+Bound assertions
+~~~~~~~~~~~~~~~~
+
+Two rules of the design cannot be seen at the ports, so they are stated as
+assertions bound to the design's own modules. The bind statements are in
+``tb/rfe_binds.sv`` and the checkers in ``tb/rfe_gate_checker.sv`` and
+``tb/rfe_bridge_checker.sv``. The testbench of the design description stays at
+the ports, because sign-off's design check rejects a bench that reaches inside
+the design, and because the same bench runs on the netlists, where the RTL's
+modules and names do not exist. The bound assertions are therefore built as a
+second bench of the same ``rfe_tb``, the extra bench of the sign-off
+configuration, which repeats the bench's twelve plusargs. Sign-off counts that
+bench for coverage and mutants, its bench check runs only the first bench, and
+at a release the extra bench does not count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Bound to
+     - Rule
+   * - ``a_gated_clk_enable``
+     - every ``sg13g2_slgcp_1``, that is the cell of each ``rfe_clock_gate``
+     - With ``test_mode`` low, the gated clock rises only when the gate's
+       enable or ``scan_en`` was high before the edge. ``scan_en`` is taken
+       from the bench's port drive and not from the cell's test pin, so a test
+       pin held high is caught as well.
+   * - ``a_payload_load_on_take``
+     - ``rfe_reg_bridge``
+     - ``write_q``, ``addr_q`` and ``wdata_q`` change only at a ``clk_core``
+       edge where ``take`` is high.
+   * - ``a_rdata_load_on_read``
+     - ``rfe_reg_bridge``
+     - ``rdata_hold`` changes only at a ``clk_core`` edge where ``read_done``
+       is high.
+   * - ``a_hold_load_on_start``
+     - ``rfe_reg_bridge``
+     - ``hold_write``, ``hold_addr`` and ``hold_wdata`` change only at a
+       ``clk_reg`` edge where ``start`` is high.
+
+Each assertion samples at its own clock, prints a ``BENCH FAIL`` line and
+raises ``$error``. Like the port checks, they are armed only after the
+unjudged reset pulse.
+
+A bind attaches only where its target module is instantiated. In the RTL run
+both targets are present. The mutant check of sign-off simulates each mutant
+as a flat netlist from Yosys in which only the kit cells and SRAM macros keep
+their instances, so there the clock gate assertion is bound to each
+``sg13g2_slgcp_1`` and the bridge assertions find no ``rfe_reg_bridge``. The
+netlists of gate simulation are flattened to logic, so no bind target is left
+in them in any case.
 
 Runs
 ----
@@ -278,27 +331,88 @@ it simulated.
 Mutants
 -------
 
-The sign-off mutant check was run on its default draw and on seeds 2 and 3.
-Every other mutant of those draws fails a run. The survivors below change
-nothing that the ports can show, so no test can catch them:
+The sign-off mutant check was run together with lock, design, bench and
+coverage (``signoff run signoff/rfe.toml --only
+lock,design,bench,coverage,mutants``), all of which passed, on the default
+draw, and then alone with ``--seed 2`` and ``--seed 3``. Both benches take
+part, the testbench of the design description and the extra bench with the
+bound assertions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught, all modules
+     - Caught, control logic
+     - Design's bench alone (all, control)
+   * - default
+     - 30 of 30 (1 more proved equivalent, 1 set aside)
+     - 19 of 20
+     - 96.7%, 95%
+   * - seed 2
+     - 29 of 30 (2 more proved equivalent)
+     - 19 of 20 (1 more proved equivalent)
+     - 96.7%, 95%
+   * - seed 3
+     - 27 of 30 (4 set aside)
+     - 18 of 20
+     - 90%, 90%
+
+The bars are 85% and 70%. At a release only the design's bench counts. The
+difference on the default draw is mutant 18, the test enable (``SCE``) of the
+clock gate of band pair 3 stuck at 1. The pair's read-data register is used
+only at the edge after a read has loaded it, and its write-data register only
+by the SRAM write one edge after it is loaded, so no port shows the extra
+loads, but ``a_gated_clk_enable`` fails in the extra bench's
+workload run at 4,865.1 ns, the first edge after the clear pass at which the
+pair's enable is low.
+
+Mutant 18 and the inverted ``take`` of ``addr_q`` (mutant 92 of the default
+draw) were also made by hand in a copy of the RTL outside the repository and
+simulated with both benches over all twelve runs, beside the unchanged RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Change in the copy
+     - Design's bench
+     - Extra bench
+   * - unchanged
+     -
+     - 12 runs pass
+     - 12 runs pass
+   * - pair 3 gate held open
+     - ``.scan_en (pair == 3 ? 1'b1 : scan_en)`` on the pair's
+       ``rfe_clock_gate`` in ``rfe_band``
+     - 12 runs pass
+     - 12 runs fail on ``a_gated_clk_enable`` of
+       ``u_band.g_pair[3]``, at 4,821.7 to 4,865.1 ns
+   * - ``take`` inverted for ``addr_q``
+     - ``addr_q`` loaded under ``if (!take)`` in ``rfe_reg_bridge``, the other
+       payload registers unchanged
+     - 12 runs pass
+     - 12 runs fail on ``a_payload_load_on_take``, the register run
+       first, at 664.0 ns
+
+Every other mutant of the three draws that was neither proved equivalent nor
+set aside fails a run. The survivors below change nothing that the ports can
+show:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why the ports cannot show it
-   * - a band pair's clock gate held open (``SCE`` stuck at 1, or a
-       write term of its enable stuck at 1)
-     - The pair's read-data register is used only at the edge after a read
-       has loaded it, and its write-data register only by the SRAM write one
-       edge after it is loaded, so the extra loads are never used.
-   * - ``u_band.g_bank[6].enable`` stuck at 1
-     - The bank reads its held address in idle cycles, and no register takes
-       that data.
+     - Why it survives
    * - ``take`` inverted in the enable of the bridge's ``addr_q``
      - ``addr_q`` then follows the holding register, which changes only when
        a request starts, at least two ``clk_core`` edges before the take, so
-       the access sees the same address.
+       the access sees the same address. ``a_payload_load_on_take`` catches
+       it in the RTL, but the mutant check simulates a flat netlist with no
+       ``rfe_reg_bridge`` instance, so the assertion is not bound there.
+   * - ``u_band.g_bank[6].enable`` stuck at 1
+     - The bank reads its held address in idle cycles, and no register takes
+       that data.
    * - bit 0 of ``prep_count`` lost from the pattern aligner's clock-gate
        enable
      - The last step of the residue table waits for the next enabled edge,
