@@ -30,34 +30,37 @@ make target starts from the database of the stage before.
        timing repair
      - ``4_cts.odb``
    * - ``route``
-     - global and detailed routing, fill
+     - global routing with design repair and antenna diodes, detailed
+       routing, repair on extracted parasitics with incremental routing, fill
      - ``5_route.odb``
    * - ``gds``
      - metal fill, final report, GDS
      - ``6_final.odb``, ``6_final.gds``
 
 The flow runs on four threads (``NUM_CORES``) with the slow and fast corners
-loaded together (``CORNERS = slow fast``). The SRAMs' Liberty is read from
-run-time copies under ``build/flow/kit``, because the kit gives the data
-output capacitance limit as ``6.4e-14`` in a library whose unit is the
-picofarad, which stops the resizer. The copies carry 0.064 pF. Sign-off reads
-the kit's files, so the SRAM data outputs need an entry under
-``[[timing.macro_pin]]`` there.
+loaded together (``CORNERS = slow fast``). The SRAMs' Liberty is read from the
+kit's own SRAM views (``libs.ref/sg13g2_sram/lib``), which give the data-out
+capacitance limit as 0.064 pF, the same files that sign-off reads. The
+platform's copies of those files write the limit as the string ``6.4e-14``,
+which the resizer cannot use, so the flow does not read them.
 
 Floorplan
 ---------
 
 The floorplan generator (``flow/floorplan.py``) runs at the start of the
 floorplan stage. It reads the synthesized netlist and the LEF views, finds the
-macros by their master names and writes the core size, the pin placement, the
+macros by their master names and writes the outline, the pin placement, the
 macro placement and the keep-outs as Tcl for the flow's hooks. It stops with an
-error when the netlist lacks a macro, when a port has no place in the pin plan
-or when the core cannot hold the macro plan.
+error when the netlist lacks a macro, when a port has no place in the pin plan,
+when the core cannot hold the macro plan or when the netlist fills more than
+56% of the fixed core.
 
 Core size
 ~~~~~~~~~
 
-The core holds the standard cells at the start of placement and the macros at
+The outline is fixed at RTL freeze, so that neither a later synthesis nor the
+late-kit ECO can move it. It was derived once from the frozen netlist: the
+core holds the standard cells at the start of placement and the macros at
 52% utilization, with a width to height ratio of 1.6. The cell area counts
 each flip-flop at the area of the scan flop that replaces it, leaves out the
 buffers that ABC inserts, which the floorplan stage removes, and counts one
@@ -81,7 +84,11 @@ its own tie. For the first synthesis of the full RTL:
    * - core height, rounded up to the 3.78 um row
      - 1,519.56 um (402 rows)
    * - die, with 10.08 um and 11.34 um margins
-     - 2,447.52 x 1,542.24 um
+     - 2,447.52 x 1,542.24 um (3,774,663 um², the locked goal allows
+       3,774,700 um²)
+
+The generator now takes the core as these fixed figures, and
+``scripts/check_floorplan.py`` holds the placed die to them.
 
 Zones and macros
 ~~~~~~~~~~~~~~~~
@@ -176,7 +183,8 @@ the core height, and the generator stops when two groups overlap.
 Power grid
 ----------
 
-The grid (``flow/pdn.tcl``) has three layers of straps.
+The grid (``flow/pdn.tcl``) has three layers of straps, and the block's supply
+pins are its TopMetal1 straps.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +199,11 @@ The grid (``flow/pdn.tcl``) has three layers of straps.
      - 0.44 um
      - 7.56 um
      - TopMetal1 by via stacks
+   * - Metal5, over the logic
+     - horizontal, in the middle of a row
+     - 1.4 um
+     - 98.28 um, 26 rows (VDD and VSS 13 rows apart)
+     - TopMetal1
    * - Metal5, over each SRAM and its 4 um halo
      - horizontal
      - 2.0 um
@@ -205,9 +218,19 @@ The grid (``flow/pdn.tcl``) has three layers of straps.
 The SRAM pins ``VDD!`` and ``VDDARRAY!`` are on ``VDD`` and ``VSS!`` on
 ``VSS``. ``VDD!`` covers only the 38.8 um of the macro next to its pin edge,
 so the Metal5 pitch must stay well below that height. Over the logic the
-Metal1 rails join TopMetal1 directly and Metal5 is left to signals, because it
-is the only horizontal layer that crosses the SRAMs. Nothing is drawn on
-TopMetal2, which belongs to the chip.
+Metal1 rails join TopMetal1 directly by via stacks, and the Metal5 straps join
+TopMetal1 where they cross it. Nothing is drawn on TopMetal2, which belongs to
+the chip.
+
+The Metal5 straps over the logic lie in the middle of a row, 1.4 um wide, so
+that they keep clear of the Metal5 landings (0.62 um) of the rail stacks
+beside them. In the first attempt the straps were 2.0 um wide over a rail or
+beside it. They then cut the stacks of every rail they shadowed, pdngen's
+channel repair reported those rails as unconnected (``PDN-0178``,
+``PDN-0179``), and in one run the repair did not end in 31 minutes. With
+1.4 um straps in the middle of a row pdngen builds the grid in one second. Each
+strap takes 4 of the 234 Metal5 tracks in its 98.28 um pitch, which is 3.4% of
+the Metal5 tracks over the logic.
 
 The static drop is estimated from the power of the placed design at the
 typical corner: 92 mW with a toggle rate of 20% on every net and every input,
@@ -359,11 +382,45 @@ and each clock gate gets its own trunk (``cts_regions.tcl``). The branches are
 then held within 80 ps of the latest one (``cts_balance.tcl``). The SRAM
 branch has its own trunk to the hub and one chain to each pair channel and to
 each north SRAM (``cts_sram_branch.tcl``). Finally four delay stages at the
-root hold back the register tree but not the SRAM branch, and each SRAM group
-gets stages until it leads its own launch registers by about 1.15 ns at the
-slow corner (``cts_delay.tcl``). Only ``sg13g2_buf_4`` and stronger buffers are
+root hold back the register tree but not the SRAM branch until its latest
+register is clocked 2.80 to 2.88 ns after the port at the slow corner, port
+registers still under 2.65 ns get one more stage at their leaf, and each SRAM
+group gets stages until it leads its own launch registers by about 1.15 ns at
+the slow corner (``cts_delay.tcl``). Only ``sg13g2_buf_4`` and stronger buffers are
 used. The SDC is then read again with ``::clock_tree_built`` set, and setup and
 hold are repaired (``post_cts.tcl``). Run r03 records the figures.
+
+The tree is estimated with Metal4's resistance and capacitance, where the
+router puts its wires. The platform's clock wire value (2.49 ohm/um) put the
+registers of run r07 0.15 ns later on average, and 0.15 ns closer together,
+than sign-off's extraction of the routed tree did; with Metal4's value the
+estimate came within 10 ps of the extraction in mean, spread and port
+registers. The root delay stops 0.12 ns under the 3.0 ns cap, because the late
+kit adds 12% to the capacitance of Metal1 to Metal5 and the ECO must keep the
+tree under the cap.
+
+Routing and repair
+------------------
+
+Global routing (``route_global.tcl``) sets the tracks on the cell grid and
+keeps capacity back for detailed routing (0.65 on Metal2, 0.5 on Metal3 and
+0.15 above). Design repair then runs again on the global routes with 30%
+slew and capacitance margins, and antenna diodes go in with a 30% ratio
+margin (``route_antennas.tcl``).
+
+After detailed routing, ``route_repair.tcl`` extracts the routed design with
+the kit's OpenRCX rules and the via resistances that sign-off uses, reads the
+result at both corners, and repairs slew, capacitance and fanout (10%
+margin), then hold (0.02 ns margin, setup kept) and, if setup misses, setup.
+Only the new and resized cells are legalized: every other cell is locked
+around detailed placement. The wires of every net whose pins changed or moved
+are removed and routed again incrementally, antennas are checked and repaired,
+and the design is extracted again for the report. The estimates of placement
+and global routing miss the detours around the bank columns and the clock
+wires' real load: tried on the routed database of run r07, the stage found the
+scan-input hold miss (-0.028 ns at fast), four slew, three fanout and one
+capacitance pins (among them the tile SRAM's ``A_DOUT[45]``), and fixed them
+with five buffers and five hold buffers.
 
 Checks
 ------

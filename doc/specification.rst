@@ -65,7 +65,15 @@ the pin would reach the formatter before its own 3.0 ns capture and fail hold,
 and a command input path of 4.5 ns would pass the block's budget but not the
 chip's. The port budgets count from the register mean as sign-off requires,
 and the lower limit on the arrival is checked by the project's own clock
-script.
+script, on sign-off's extracted parasitics at every corner.
+
+The root delay holds the latest register at 2.80 to 2.88 ns at the slow corner
+rather than at the cap. The late kit adds 12% to the wire capacitance of
+Metal1 to Metal5, which moves every arrival later, and the tree must stay
+under 3.0 ns after the ECO without being rebuilt. Should the ECO still find a
+sink over the cap, it takes one ``sg13g2_buf_16`` stage out of the root delay,
+which moves every register and port register by the same 0.1 ns, so the port
+registers stay within 2.6 to 3.0 ns.
 
 The SRAM clock pins form their own branch, which leads each pair's address and
 write-data registers by 1.0 to 1.3 ns at the slow corner. The lead gives the
@@ -324,10 +332,12 @@ Implementation
 --------------
 
 The block is closed flat at 8.68 ns on the slow corner with 5% on-chip
-variation and 0.26 ns setup uncertainty. The core starts at 52% utilization
-of the synthesized cells and the macros, as a 1.6:1 rectangle, with the
-command link, register port, clocks, resets and scan on the west edge and the
-video link on the east edge. Hold buffers stay under 8% of the cell area.
+variation and 0.26 ns setup uncertainty. The outline is fixed at RTL freeze
+as a die of 2,447.52 x 1,542.24 um (core 2,427.36 x 1,519.56 um), which is
+where 52% utilization of the frozen netlist's cells and the macros, as a 1.6:1
+rectangle, put it. A later synthesis or the late-kit ECO keeps it. The
+command link, register port, clocks, resets and scan are on the west edge and
+the video link on the east edge. Hold buffers stay under 8% of the cell area.
 Signals use Metal1 to Metal5, the supply grid Metal5 and TopMetal1, and nothing
 of the block is drawn on TopMetal2. The static drop is at most 3% on each rail
 at the typical corner. The chapter Flow, floorplan and constraints derives the
