@@ -452,3 +452,5 @@ utilization, each macro's place and orientation, its keep-out and the channel
 blockages, the pin edges, the supply pins on TopMetal1, the routing layers,
 Metal5 over every SRAM supply pin, nothing on TopMetal2, and the nine chains
 with their clocks and ends.
+
+The late kit update and the ECO on the frozen database are in :doc:`eco`.

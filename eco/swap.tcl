@@ -43,6 +43,15 @@ foreach net [$block getNets] {
     }
 }
 
+# The global router reroutes only the nets that change while its incremental window is open, so
+# the window spans every edit of this stage.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
 remove_fillers
 
 # allowed sizes in place of the banned ones
@@ -97,6 +106,27 @@ report_worst_slack -min -digits 3
 
 # repair with allowed cells; hold buffers go in front of the capture pins
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Repair judges a net by its Steiner tree, which misses the detours that routing takes around the bank
+# columns, so a net still over its limit on the extracted wires gets a buffer next to its driver.
+with_output_to_variable violations {
+    report_check_types -max_slew -max_capacitance -violators
+}
+set over {}
+foreach line [split $violations "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        lappend over [get_full_name [get_nets -of_objects [get_pins $name]]]
+    }
+}
+set count 0
+foreach net [lsort -unique $over] {
+    set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets $net] -filter "direction==output"]]
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_drive$count
+    incr count
+}
+puts "eco_swap: $count nets over their slew or capacitance limit buffered at the driver"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -allow_setup_violations
 
@@ -152,5 +182,24 @@ set file [open $::env(ECO_TOUCHED) w]
 puts $file [join $touched "\n"]
 close $file
 puts "eco_swap: [dict size $moved] cells added, moved or resized, [llength $touched] nets touched"
+
+# the touched nets lose their wires and get new global routes; the others keep theirs
+foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
+set unguided 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
+if {$unguided} {
+    error "eco_swap: $unguided touched nets have no global route"
+}
 
 write_db $::env(ECO_OUT)

@@ -39,7 +39,7 @@ kit-update-bad:
 	  echo "kit-update-bad: the script did not stop, see $(KIT_BAD)/kit_update.log"; exit 1; \
 	fi
 
-# RC of the ECO's own timing at each corner: sign-off reads slow at maximum and fast at minimum RC
+# capacitance of the ECO's own timing at each corner, as sign-off reads it: 12% above the rules at slow, 12% below at fast
 KIT_RULES_slow = $(KIT_UPDATE)/rcx/IHP_rcx_patterns_max.rules
 KIT_RULES_typical = $(KIT_RULES)
 KIT_RULES_fast = $(KIT_UPDATE)/rcx/IHP_rcx_patterns_min.rules
@@ -78,7 +78,7 @@ define eco_timing
 	    || { echo "eco timing: FAIL, no clock figures at $$corner, see $(ECO_LOGS)/$(2)_clock_$$corner.log"; status=1; }; \
 	done; \
 	$(ECO_OPENROAD) -python scripts/banned_cells.py $(1) > $(ECO_LOGS)/$(2)_banned.log 2>&1 || status=1; \
-	{ echo "database $(1), parasitics $(ECO_OBJECTS)/$(2)_CORNER.spef (slow at maximum RC, fast at minimum)"; \
+	{ echo "database $(1), parasitics $(ECO_OBJECTS)/$(2)_CORNER.spef (updated rules, capacitance times 1.12 at slow and 0.88 at fast)"; \
 	  for mode in func shift; do for corner in $(ECO_CORNERS); do \
 	    grep -h '^eco_time: ' $(ECO_LOGS)/$(2)_$${mode}_$$corner.log; done; done; \
 	  for corner in $(ECO_CORNERS); do grep -h '^clock_figures: ' $(ECO_LOGS)/$(2)_clock_$$corner.log; done; \
@@ -96,33 +96,35 @@ eco-time: $(ECO_TIME_REPORT)
 $(ECO_TIME_REPORT): $(foreach corner,$(ECO_CORNERS),$(ECO_OBJECTS)/start_$(corner).spef) eco/time.tcl
 	$(call eco_timing,$(ECO_START),start,$@)
 
-# stage b: banned cells swapped for allowed sizes, legalized, setup and hold repaired
+# stage b: banned cells swapped for allowed sizes, legalized, setup and hold repaired, and the touched
+# nets routed globally again
 ECO_SWAP_ODB = $(ECO_RESULTS)/eco_1_swap.odb
 ECO_TOUCHED = $(ECO_OBJECTS)/touched_nets.txt
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
-ECO_SLEW_MARGIN ?= 10
-ECO_CAP_MARGIN ?= 10
+ECO_SLEW_MARGIN ?= 30
+ECO_CAP_MARGIN ?= 30
 eco-swap: $(ECO_SWAP_ODB)
 
 $(ECO_SWAP_ODB): $(ECO_START) $(ECO_OBJECTS)/start_slow.spef $(ECO_OBJECTS)/start_fast.spef eco/swap.tcl
-	@mkdir -p $(@D) $(ECO_LOGS)
+	@mkdir -p $(@D) $(ECO_LOGS) $(ECO_REPORTS)
 	ECO_ODB=$(ECO_START) ECO_SDC=$(ECO_SDC) ECO_PLATFORM=$(KIT_PLATFORM) ECO_SRAM_LIBS=$(ECO_SRAM_LIBS) \
 	  ECO_SPEF_SLOW=$(ECO_OBJECTS)/start_slow.spef ECO_SPEF_FAST=$(ECO_OBJECTS)/start_fast.spef \
-	  ECO_DONT_USE=$(KIT_UPDATE)/dont_use.txt ECO_TOUCHED=$(ECO_TOUCHED) ECO_OUT=$@ \
+	  ECO_DONT_USE=$(KIT_UPDATE)/dont_use.txt ECO_TOUCHED=$(ECO_TOUCHED) ECO_REPORTS=$(ECO_REPORTS) ECO_OUT=$@ \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  /usr/bin/time -f 'eco_swap: %e s, %M kB' $(ECO_OPENROAD) -exit eco/swap.tcl > $(ECO_LOGS)/eco_1_swap.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/eco_1_swap.log; exit 1; }
 	@grep '^eco_swap: ' $(ECO_LOGS)/eco_1_swap.log
 
-# stage c: the touched nets routed again, antennas, fill and supplies; the flow's finish then writes the views
+# stage c: detailed routing of the touched nets, antennas, fill and supplies; the flow's finish then
+# writes the views
 ECO_ROUTE_ODB = $(ECO_RESULTS)/6_1_fill.odb
 eco-route: $(ECO_ROUTE_ODB)
 
 $(ECO_ROUTE_ODB): $(ECO_SWAP_ODB) eco/route.tcl
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
-	ECO_ODB=$(ECO_SWAP_ODB) ECO_TOUCHED=$(ECO_TOUCHED) ECO_REPORTS=$(ECO_REPORTS) ECO_OUT=$@ \
+	ECO_ODB=$(ECO_SWAP_ODB) ECO_REPORTS=$(ECO_REPORTS) ECO_OUT=$@ \
 	  /usr/bin/time -f 'eco_route: %e s, %M kB' $(ECO_OPENROAD) -exit eco/route.tcl > $(ECO_LOGS)/eco_2_route.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/eco_2_route.log; exit 1; }
 	@grep '^eco_route: ' $(ECO_LOGS)/eco_2_route.log
@@ -169,7 +171,7 @@ eco-banned: $(KIT_RULES)
 eco-layout:
 	$(ECO_OPENROAD) -python scripts/layout_figures.py --odb $(ECO_FINAL_ODB) --floorplan $(ECO_FLOORPLAN_ODB)
 
-# insertion, skew and port registers under the new capacitance, at each corner's RC
+# insertion, skew and port registers under the new capacitance, with each corner's scaling
 eco-clock: $(foreach corner,$(ECO_CORNERS),$(ECO_OBJECTS)/final_$(corner).spef)
 	@mkdir -p $(ECO_LOGS)
 	@status=0; for corner in $(ECO_CORNERS); do \

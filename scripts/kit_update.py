@@ -11,8 +11,9 @@ REQUIRED_BANNED = {"sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlyga
 CAP_SCALE = 1.12
 SCALED_METALS = {1, 2, 3, 4, 5}
 SCALED_LAYERS = {f"Metal{n}" for n in SCALED_METALS}
-# sign-off reads the slow corner at maximum and the fast one at minimum RC, about 11% off the rules
-CORNER_RC = {"max": 1.11, "min": 0.89}
+# Sign-off times the slow corner with 12% more and the fast corner with 12% less capacitance than its
+# rules give. Rules scaled so reproduced its worst setup slack of run r07 to the picosecond.
+CORNER_CAP = {"max": 1.12, "min": 0.88}
 STDCELL_VIEWS = ["sg13g2_stdcell_slow_1p08V_125C", "sg13g2_stdcell_typ_1p20V_25C", "sg13g2_stdcell_fast_1p32V_m40C"]
 
 
@@ -185,8 +186,8 @@ def scale_set_rc(source, target):
 # capacitance in the extraction rules
 
 def scale_rules(source, target, corner=1.0):
-    """Scale the coupling and fringe columns of every capacitance table of Metal1 to Metal5, and
-    capacitance and resistance of every layer by the corner factor."""
+    """Scale the coupling and fringe columns of every capacitance table of Metal1 to Metal5 by the
+    release's factor, and those of every layer by the corner factor."""
     out = []
     metal = None
     scaling = False
@@ -207,8 +208,6 @@ def scale_rules(source, target, corner=1.0):
             if not resistance_only:
                 coupling = f"{float(coupling) * scale:.6g}"
                 fringe = f"{float(fringe) * scale:.6g}"
-            if corner != 1.0:
-                resistance = f"{float(resistance) * corner:.6g}"
             line = f"{spacing} {coupling} {fringe} {resistance}"
             rows += scaling
         out.append(line)
@@ -286,9 +285,9 @@ def main():
     print(f"kit_update: sign-off rules, {tables} tables and {rows} rows of Metal1 to Metal5 scaled")
 
     # the ECO's own timing at the corners' RC
-    for name, factor in CORNER_RC.items():
+    for name, factor in CORNER_CAP.items():
         scale_rules(rules, args.out / "rcx" / f"IHP_rcx_patterns_{name}.rules", factor)
-        print(f"kit_update: {name} RC rules, the updated ones with RC times {factor}")
+        print(f"kit_update: {name} rules, the updated ones with capacitance times {factor}")
     print(f"kit_update: pass, {len(banned)} banned cells, updated kit in {args.out}")
 
 

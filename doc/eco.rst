@@ -1,0 +1,211 @@
+Late kit update and ECO
+=======================
+
+The frozen design ``rfe`` is built on the IHP SG13G2 kit as released. The
+kit's late release bans the delay gates, every buffer and inverter of drive 1
+and the lowest-drive scan flop, and raises the capacitance of Metal1 to Metal5
+by 12%. Both changes are applied by script from the installed kit, and the
+frozen routed database is closed again by an ECO to the same limits. The RTL,
+the constraints and the flow of the frozen design stay as they are, so that
+``make`` rebuilds its database (``build/flow/results/ihp-sg13g2/rfe/base``).
+No RTL or test change is needed, so ``eco/`` holds no patch.
+
+Updated kit
+-----------
+
+``make kit-update`` runs ``scripts/kit_update.py``, which writes the updated
+kit under ``build/kit_update``. Nothing of the kit is copied into the
+repository.
+
+The banned cells are found in the standard-cell Liberty of each corner by
+query. A buffer or inverter is a combinational cell with one input and one
+output whose function is that input or its inverse, and its drive is the
+number at the end of its name. The scan flops are the cells with a
+``test_cell`` group, and the one of lowest drive is the one whose clocked
+output has the highest resistance, taken as the slope of its delay against
+load at the middle input slew, averaged over rise and fall. The query must give
+the same cells at all three corners, and exactly the cells that the release
+names, or the script stops. ``make kit-update-bad`` runs it on a copy of the
+typical Liberty in which ``sg13g2_buf_2`` is renamed to a drive-1 clock buffer,
+and passes only when the script stops with ``the query differs from the
+release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Found as
+   * - ``sg13g2_buf_1``
+     - buffer of drive 1
+   * - ``sg13g2_inv_1``
+     - inverter of drive 1
+   * - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+       ``sg13g2_dlygate4sd3_1``
+     - delay gates, buffers of drive 1
+   * - ``sg13g2_sdfrbpq_1``
+     - scan flop of the lowest drive (2.55 ns/pF at typical, against 2.50 for
+       ``sg13g2_sdfrbp_1``, the next)
+
+The script writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File under ``build/kit_update``
+     - Contents
+   * - ``dont_use.txt``
+     - the banned cells, one a line, for the checks
+   * - ``platform/ihp-sg13g2/config.mk``
+     - the platform's settings with the banned cells added to
+       ``DONT_USE_CELLS`` and ``sg13g2_buf_2`` as the smallest buffer
+   * - ``platform/ihp-sg13g2/setRC.tcl``
+     - the flow's RC settings with the capacitance of Metal1 to Metal5 and of
+       the signal and clock wire estimates times 1.12
+   * - ``platform/ihp-sg13g2/rcx_patterns.rules``
+     - the flow's extraction rules, updated
+   * - ``rcx/IHP_rcx_patterns.rules``
+     - the kit's extraction rules that sign-off uses, updated
+   * - ``rcx/IHP_rcx_patterns_max.rules``, ``_min.rules``
+     - the updated rules with all capacitance times 1.12 and 0.88, for the
+       ECO's own timing at the slow and fast corners
+   * - ``platform/ihp-sg13g2/*``
+     - links to the rest of the installed platform
+
+In the extraction rules every table of Metal1 to Metal5 other than the
+resistance tables (``OVER``, ``UNDER``, ``DIAGUNDER`` and ``OVERUNDER``) has
+its coupling and fringe columns scaled. Spacing and resistance are kept, and
+so are the tables of TopMetal1 and TopMetal2. ``make kit-update-check``
+extracts the start database with the kit's rules and with the updated ones
+and compares every net. On run r07's routed database all 37,200 nets of
+0.5 fF or more came out exactly 1.12 times higher, among them the largest,
+``net17565``, at 416.8 and 466.8 fF.
+
+Sign-off times the slow corner with 12% more and the fast corner with 12%
+less capacitance than its rules give. The ECO's own timing does the same with
+the ``_max`` and ``_min`` rules, and on run r07's database it gave sign-off's
+worst setup slack at the slow corner (-0.214 ns) to the picosecond and a hold
+slack at the fast corner 6 ps better than sign-off's.
+
+ECO stages
+----------
+
+The ECO starts from the frozen final database. ``ECO_START`` names it
+(default ``build/flow/results/ihp-sg13g2/rfe/base/6_final.odb``, with its SDC
+beside it), and every stage writes to the flow variant ``eco``
+(``ECO_VARIANT``). ``make eco`` runs the stages in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Work
+     - Result
+   * - ``kit-update``
+     - ``scripts/kit_update.py``
+     - the updated kit
+     - ``build/kit_update``
+   * - ``eco-time``
+     - ``eco/extract.tcl``, ``eco/time.tcl``
+     - the start database extracted with the updated rules at each corner,
+       setup and hold by mode and corner (one session each), slew and
+       capacitance misses, the clock figures and the banned-cell count
+     - ``eco_start_timing.txt`` in the variant's reports
+   * - ``eco-swap``
+     - ``eco/swap.tcl``
+     - every banned cell replaced by an allowed size, only the replaced cells
+       legalized, slew, capacitance, setup and hold repaired with allowed
+       cells, the touched nets listed and routed globally again
+     - ``eco_1_swap.odb``
+   * - ``eco-route``
+     - ``eco/route.tcl``
+     - detailed routing of the touched nets, antennas repaired, fill and
+       supplies
+     - ``6_1_fill.odb``
+   * - ``eco-finish``
+     - the flow's final report and GDS on the updated platform
+     - final database, DEF, netlist, SPEF and GDS
+     - ``6_final.*``
+   * - ``eco-final-time``
+     - as ``eco-time``
+     - the ECO database under the new capacitance
+     - ``eco_final_timing.txt``
+
+The replacements keep each instance's name and connections:
+``sg13g2_buf_1`` by ``sg13g2_buf_2``, ``sg13g2_inv_1`` by ``sg13g2_inv_2``,
+``sg13g2_sdfrbpq_1`` by ``sg13g2_sdfrbpq_2`` (five sites wider), and each
+delay gate by ``sg13g2_buf_2``. Hold repair then restores the delay that the
+delay gates gave with buffers of drive 2 and more, in front of the capture
+pins. Every other cell is locked while the detailed placer legalizes the
+replaced cells, and placed again after it, and the same is done for the cells
+that repair adds or resizes. The stage reads the slow and fast corners
+together, with the flow's constraints and the extracted parasitics of the
+start database at each corner (``read_spef -corner``). Nets that the stage
+changes get placement estimates from the updated RC settings.
+
+Repair sees a net as a Steiner tree, which misses the detours that routing
+takes around the bank columns. ``repair_design`` therefore runs with 30% slew
+and capacitance margin, and a net that is still over its limit on its
+extracted wires gets an ``sg13g2_buf_4`` next to its driver. Setup is repaired
+to 0.05 ns and hold to 0.05 ns (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``).
+
+A net is touched when it is new, when its pins changed, or when one of its
+cells moved or changed size. The global router reroutes only the nets that
+change while its incremental window is open, and a net made in an earlier
+session gets no route at all, so the window spans every edit of the swap
+stage. At its end the touched nets lose their wires and get new global
+routes, and the stage stops if one of them has none. The routing stage then
+runs the detailed router, which keeps the wires of the other nets. Antennas
+are repaired with diodes and the router is run again, at most five times.
+
+The finish runs the flow's own final report and GDS on the variant ``eco``
+with ``PLATFORM_DIR`` set to the updated platform, so that its SPEF is
+extracted with the updated rules.
+
+Sign-off
+--------
+
+``signoff/rfe_eco.toml`` includes the same locked limits as the frozen
+design. Its ``[files]`` name the frozen synthesized netlist, against which
+the ECO's final netlist must be equivalent, and the ECO's database and GDS.
+Each corner gets the updated extraction rules by a second ``[[corner]]``
+entry of the same name. Its ``[frozen]`` table starts from the frozen final
+database and keeps the logic, the pins, the pin order and the outline. The
+logic check allows resized cells and added buffers, and every register keeps
+its name, so no name is listed under ``except``. Placement and the clock
+tree are not kept, since the replaced flops and their clock pins move. The
+modes, macros, structure allowances, crossings, inserted scan ports and
+coverage exclusions are those of ``signoff/rfe.toml``, with the same reasons.
+
+ECO targets
+-----------
+
+``make eco-checks`` runs the checks of the targets that only the ECO has, on
+the ECO's final database. ``make eco-bad-inputs`` shows each of its own
+checks fail on a bad input: the kit update on a Liberty with one more drive-1
+buffer, the macro check on a copy of the start database with bank 3 moved by
+one row, and the banned-cell check on the frozen database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Check
+   * - banned instances
+     - none
+     - ``eco-banned``: ``banned_cells.py --enforce``, and every cell of
+       ``dont_use.txt`` is among those it counts
+   * - hold buffers
+     - under 8% of the cell area
+     - ``eco-layout``: ``layout_figures.py`` on the ECO database
+   * - clock insertion and register skew, new capacitance
+     - at most 3.0 ns and 0.6 ns
+     - ``eco-clock``: ``clock_figures.tcl`` at each corner with the ECO
+       database's own extraction
+   * - port register arrival at slow
+     - 2.6 to 3.0 ns
+     - ``eco-clock``, as above
+   * - macros
+     - the ten macros at their frozen places and orientations
+     - ``eco-macros``: ``eco_macros.py``, start against ECO database
