@@ -33,9 +33,10 @@ def groups(text, kind):
         if match.start() < position:
             continue
         depth += text.count("{", position, match.start()) - text.count("}", position, match.start())
-        position = match.end()
+        position = match.start()
         if depth:
             continue
+        position = match.end()
         level = 1
         while level:
             brace = re.compile(r"[{}]").search(text, position)
