@@ -16,7 +16,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # that covers or nears a rail blocks its stacks, and pdngen's channel repair then never ends.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 1.4 -spacing 47.74 -pitch 98.28 -offset 23.87
+add_pdn_stripe -grid core -layer Metal5 -width 1.4 -spacing 47.74 -pitch 98.28 -offset 24.57
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 46.0 -pitch 100.0 -offset 23.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

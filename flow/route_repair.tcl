@@ -2,27 +2,26 @@
 # miss the detours around the bank columns and the clock wires' real load, which left hold on the scan
 # inputs and slew on the detoured nets short at sign-off.
 
-# extraction as sign-off makes it
-set ::tech [ord::get_db_tech]
+# Extraction as sign-off makes it: the kit's nominal rules, with the capacitance scaled by 1.12 at the
+# slow corner and 0.88 at the fast one. It runs on a written copy in a session of its own, because
+# extract_parasitics drops the router's min-area patches from the database it extracts.
 set ::block [ord::get_db_block]
-set ::cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-set ::rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set ::rfe_extract_db $::env(RESULTS_DIR)/5_2_route_extract.odb
 set ::rfe_spef $::env(RESULTS_DIR)/5_2_route_extracted.spef
 
 proc rfe_extract {} {
-    set saved {}
-    dict for {layer ohms} $::cut_resistance {
-        set tech_layer [$::tech findLayer $layer]
-        lappend saved $tech_layer [$tech_layer getResistance]
-        $tech_layer setResistance $ohms
-    }
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $::rfe_spef
-    foreach {tech_layer ohms} $saved {
-        $tech_layer setResistance $ohms
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::rfe_spef
+    write_db $::rfe_extract_db
+    exec env RFE_EXTRACT_DB=$::rfe_extract_db RFE_EXTRACT_SPEF=$::rfe_spef \
+        $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(RFE_FLOW_DIR)/route_extract.tcl \
+        >@ stdout 2>@ stderr
+    file delete $::rfe_extract_db
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set spef [file rootname $::rfe_spef]_$corner.spef
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $::rfe_spef > $spef
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $spef}]} {
+            error "route_repair: the capacitance unit of $spef was not scaled"
+        }
+        read_spef -corner $corner $spef
     }
 }
 
@@ -36,12 +35,7 @@ proc rfe_report {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-define_process_corner -ext_model_index 0 X
-set_propagated_clock [all_clocks]
-rfe_extract
-rfe_report before
-
-# each net's pins and their cells' places, to find the nets that the repair changes
+# each net's pins and their cells' places, to find the nets that a repair changes
 proc rfe_net_pins {} {
     set pins [dict create]
     foreach net [$::block getNets] {
@@ -60,61 +54,128 @@ proc rfe_net_pins {} {
     }
     return $pins
 }
-set pins_before [rfe_net_pins]
-set masters_before [dict create]
-foreach inst [$::block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+
+proc rfe_masters {} {
+    set masters [dict create]
+    foreach inst [$::block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
 }
 
-# slew and capacitance first, then hold; setup only where the design still misses
+# only new and resized cells move in legalization; the wires of every net whose pins changed or
+# moved are taken up and routed again
+proc rfe_legalize_and_route {pins_before masters_before} {
+    set locked {}
+    set added 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} {
+            incr added
+        } elseif {[dict get $masters_before $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set touched 0
+    dict for {name signature} [rfe_net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $signature} {
+            set net [$::block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
+        }
+    }
+    puts "route_repair: $added cells added, $touched nets routed again"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+    detailed_route {*}$::all_args
+
+    # diodes on nets that the repair routed again
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$::all_args
+        incr antenna_rounds
+    }
+}
+
+# pins over their slew or capacitance limit, as the timer lists them
+proc rfe_violating_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# the resizer estimates the nets it changes from the global routes, every other net is extracted
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+rfe_extract
+rfe_report before
+
+# round 1: slew and capacitance, then hold; setup only where the design still misses
+set pins_before [rfe_net_pins]
+set masters_before [rfe_masters]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
 if {[worst_slack -max -corner slow] < 0} {
     repair_timing -setup -setup_margin 0.0
 }
-
-# only new and resized cells move in legalization
-set locked {}
-set added 0
-foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name]} {
-        incr added
-    } elseif {[dict get $masters_before $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of every net whose pins changed or moved are taken up and routed again
-set pins_after [rfe_net_pins]
-set touched 0
-dict for {name signature} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $signature} {
-        set net [$::block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr touched
-    }
-}
-puts "route_repair: $added cells added, $touched nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
-detailed_route {*}$::all_args
-
-# diodes on nets that the repair routed again
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$::all_args
-    incr antenna_rounds
-}
-
+rfe_legalize_and_route $pins_before $masters_before
 rfe_extract
+rfe_report round1
+
+# Round 2: the resizer places its buffers on the straight line between pins, which runs across the
+# bank columns, so nets that detour round a column can stay over their limit. Each net that is still
+# over gets a strong buffer of its own: at the pin edge for an SRAM output, at the driver otherwise.
+set violating [rfe_violating_pins]
+if {[llength $violating]} {
+    set pins_before [rfe_net_pins]
+    set masters_before [rfe_masters]
+    global_route -start_incremental
+    set drivers {}
+    foreach name $violating {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name $driver] $net
+        }
+    }
+    set count 0
+    dict for {driver_name net} $drivers {
+        set driver [sta::sta_to_db_pin [get_pins $driver_name]]
+        set inst [$driver getInst]
+        set box [$driver getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / 1000}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / 1000}]
+        if {[[$inst getMaster] isBlock]} {
+            set macro [$inst getBBox]
+            set y [expr {$y < ([$macro yMin] + [$macro yMax]) / 2000.0 ? [$macro yMin] / 1000.0 - 12.0 : [$macro yMax] / 1000.0 + 12.0}]
+            set cell sg13g2_buf_4
+        } else {
+            set cell sg13g2_buf_8
+        }
+        insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
+            -buffer_name route_repair_buffer_$count -net_name route_repair_net_$count
+        incr count
+    }
+    puts "route_repair: round 2 buffered $count nets"
+    repair_design -slew_margin 15 -cap_margin 15
+    rfe_legalize_and_route $pins_before $masters_before
+    rfe_extract
+}
 rfe_report after
