@@ -1,5 +1,27 @@
-# detailed routing of the nets that the swap and repair touched; the other nets keep their wires
+# routing of the nets that the swap and repair touched
 read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+
+# The global router routes only nets without wires, so the touched nets find their way around the kept
+# wires of the others. Its incremental mode did worse here: it gave nets made in an earlier session
+# no route, and when opened across the edits it sent 49 nets of a bank channel on detours of over twice
+# their length.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt -verbose
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    error "eco_route: $unrouted nets have neither wires nor a global route"
+}
 
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 

@@ -43,15 +43,6 @@ foreach net [$block getNets] {
     }
 }
 
-# The global router reroutes only the nets that change while its incremental window is open, so
-# the window spans every edit of this stage.
-set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
-
 remove_fillers
 
 # allowed sizes in place of the banned ones
@@ -183,23 +174,12 @@ puts $file [join $touched "\n"]
 close $file
 puts "eco_swap: [dict size $moved] cells added, moved or resized, [llength $touched] nets touched"
 
-# the touched nets lose their wires and get new global routes; the others keep theirs
+# the touched nets lose their wires; the others keep theirs
 foreach name $touched {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-}
-global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
-set unguided 0
-foreach name $touched {
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-        incr unguided
-    }
-}
-if {$unguided} {
-    error "eco_swap: $unguided touched nets have no global route"
 }
 
 write_db $::env(ECO_OUT)
