@@ -126,15 +126,17 @@ estimate_parasitics -global_routing
 rfe_extract
 rfe_report before
 
-# round 1: slew and capacitance, then hold; setup only where the design still misses
+# Round 1: slew, capacitance and fanout, then setup and hold. The design repair buffers with any size,
+# sg13g2_buf_1 too, so setup is repaired after it every time.
+proc rfe_repair_timing {} {
+    repair_timing -setup -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+}
 set pins_before [rfe_net_pins]
 set masters_before [rfe_masters]
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
-if {[worst_slack -max -corner slow] < 0} {
-    repair_timing -setup -setup_margin 0.0
-}
+rfe_repair_timing
 rfe_legalize_and_route $pins_before $masters_before
 rfe_extract
 rfe_report round1
@@ -175,6 +177,19 @@ if {[llength $violating]} {
     }
     puts "route_repair: round 2 buffered $count nets"
     repair_design -slew_margin 15 -cap_margin 15
+    rfe_repair_timing
+    rfe_legalize_and_route $pins_before $masters_before
+    rfe_extract
+    rfe_report round2
+}
+
+# round 3, for what the rerouting of round 2 left
+if {[llength [rfe_violating_pins]] || [worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
+    set pins_before [rfe_net_pins]
+    set masters_before [rfe_masters]
+    global_route -start_incremental
+    repair_design -slew_margin 15 -cap_margin 15
+    rfe_repair_timing
     rfe_legalize_and_route $pins_before $masters_before
     rfe_extract
 }
