@@ -223,8 +223,9 @@ TopMetal1 where they cross it. Nothing is drawn on TopMetal2, which belongs to
 the chip.
 
 The Metal5 straps over the logic lie in the middle of a row, 1.4 um wide, so
-that they keep clear of the Metal5 landings (0.62 um) of the rail stacks
-beside them. In the first attempt the straps were 2.0 um wide over a rail or
+that they keep 0.56 um from the Metal5 landings of the rail stacks beside
+them (1.26 um tall under the TopVia1 arrays). pdngen takes the stripe offset
+as the strap's centre. In the first attempt the straps were 2.0 um wide over a rail or
 beside it. They then cut the stacks of every rail they shadowed, pdngen's
 channel repair reported those rails as unconnected (``PDN-0178``,
 ``PDN-0179``), and in one run the repair did not end in 31 minutes. With
@@ -408,14 +409,27 @@ keeps capacity back for detailed routing (0.65 on Metal2, 0.5 on Metal3 and
 slew and capacitance margins, and antenna diodes go in with a 30% ratio
 margin (``route_antennas.tcl``).
 
-After detailed routing, ``route_repair.tcl`` extracts the routed design with
-the kit's OpenRCX rules and the via resistances that sign-off uses, reads the
-result at both corners, and repairs slew, capacitance and fanout (10%
-margin), then hold (0.02 ns margin, setup kept) and, if setup misses, setup.
-Only the new and resized cells are legalized: every other cell is locked
-around detailed placement. The wires of every net whose pins changed or moved
-are removed and routed again incrementally, antennas are checked and repaired,
-and the design is extracted again for the report. The estimates of placement
+After detailed routing, ``route_repair.tcl`` extracts the routed design as
+sign-off does: the kit's OpenRCX rules, sign-off's via resistances, and the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The
+extraction runs on a written copy in a session of its own
+(``route_extract.tcl``), because ``extract_parasitics`` removes the router's
+min-area patches from the database that it extracts. The nets that the repair
+changes are estimated from the global routes. The first round repairs slew,
+capacitance and fanout (15% margin), then setup (0.05 ns margin) and hold
+(0.02 ns margin, setup kept). Setup is repaired every time, because the design
+repair buffers high fanout with ``sg13g2_buf_1`` where it likes, which cost
+one run 0.76 ns on a write-data path. Only the new and resized cells are legalized:
+every other cell is locked around detailed placement. The wires of every net
+whose pins changed or moved are removed and routed again incrementally, and
+antennas are checked and repaired. The resizer places its buffers on the
+straight line between the pins, which runs across a bank column, so a net that
+the router takes round the column can stay over its limit. After a second
+extraction, a second round therefore gives each net still over its limit a
+strong buffer of its own (``sg13g2_buf_4`` 12 um outside the pin edge of an
+SRAM output, ``sg13g2_buf_8`` at any other driver), repairs again, routes the
+changes and extracts once more. A third round of plain repair follows only if
+a limit, setup or hold still misses. The estimates of placement
 and global routing miss the detours around the bank columns and the clock
 wires' real load: tried on the routed database of run r07, the stage found the
 scan-input hold miss (-0.028 ns at fast), four slew, three fanout and one

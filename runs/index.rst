@@ -84,3 +84,43 @@ Runs
      - 0 (router)
      - not read
      - r07_names.rst
+   * - r08
+     - 61a167a
+     - trials: grid, spine region, clock estimate, routed repair on r07
+     -
+     -
+     - -0.028 (fast, before repair)
+     -
+     -
+     -
+     - r08_closure_trials.rst
+   * - r09
+     - 61a167a
+     - make signoff from a clean checkout: GDS and whole sign-off
+     - +0.355
+     - 0.000
+     - +0.041 (fast)
+     - 0
+     - 30,022 M2.d, 4,383 M3.d, 1,672 M4.d, 464 M5.b, 1 M2.b
+     - 677,141
+     - r09_signoff.rst
+   * - r10
+     - 2f6d7c7
+     - detailed routing and routed repair on r09's global route
+     - +0.474 (routed repair)
+     - 0.000
+     - +0.030 (fast)
+     -
+     - not run
+     -
+     - r10_route_repair.rst
+   * - r11
+     - 2f6d7c7
+     - make signoff from a clean checkout: GDS and whole sign-off
+     - -0.510
+     - -6.644
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 677,580
+     - r11_signoff.rst

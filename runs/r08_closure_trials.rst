@@ -26,10 +26,13 @@ Metal5 strap over or next to a rail leaves no room for them, so each rail that
 a strap shadows is cut off from TopMetal1 along its whole length. pdngen then
 tries to repair the channel with more straps, which meet the same obstruction.
 That is the loop that did not end in 31 minutes in the first pass. A 1.8 um
-strap in the middle of a row still failed; a 1.4 um strap in the middle of a
-row keeps 0.5 um from the landings on both sides, and pdngen built the whole
-grid in one second. The grid now has 1.4 um Metal5 straps at a pitch of
-98.28 um (26 rows), which take 3.4% of the Metal5 tracks over the logic.
+strap failed too; a 1.4 um strap passed, and pdngen built the whole grid in
+one second. These offsets were meant as the strap's lower edge, but pdngen
+takes them as its centre, so the 1.4 um strap lay 0.18 um from the landings
+below it, which run r09's DRC found (M5.b). The grid now has 1.4 um Metal5
+straps centred in their row, 0.56 um from the landings on both sides, at a
+pitch of 98.28 um (26 rows), which take 3.4% of the Metal5 tracks over the
+logic.
 
 Spine region
 ------------
