@@ -109,6 +109,16 @@ foreach line [split $violations "\n"] {
         lappend over [get_full_name [get_nets -of_objects [get_pins $name]]]
     }
 }
+
+# SRAM data outputs are held 20% below their 64 fF limit: on a routed trial one of them gained 16% from
+# its rerouted neighbours and was found 0.6 fF over by sign-off
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_*"] -filter "direction==output"] {
+    set net [get_nets -of_objects $pin]
+    if {[$net capacitance [sta::cmd_scene] max] > 0.8 * 64e-15} {
+        lappend over [get_full_name $net]
+    }
+}
+
 set count 0
 foreach net [lsort -unique $over] {
     set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets $net] -filter "direction==output"]]
@@ -117,7 +127,7 @@ foreach net [lsort -unique $over] {
         -buffer_name eco_drive$count
     incr count
 }
-puts "eco_swap: $count nets over their slew or capacitance limit buffered at the driver"
+puts "eco_swap: $count nets over their slew or capacitance limit, or SRAM outputs near it, buffered at the driver"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -allow_setup_violations
 
