@@ -22,7 +22,7 @@ query. A buffer or inverter is a combinational cell with one input and one
 output whose function is that input or its inverse, and its drive is the
 number at the end of its name. The scan flops are the cells with a
 ``test_cell`` group, and the one of lowest drive is the one whose clocked
-output has the highest resistance, taken as the slope of its delay against
+output (the stronger, where it has two) has the highest resistance, taken as the slope of its delay against
 load at the middle input slew, averaged over rise and fall. The query must give
 the same cells at all three corners, and exactly the cells that the release
 names, or the script stops. ``make kit-update-bad`` runs it on a copy of the
@@ -115,12 +115,12 @@ beside it), and every stage writes to the flow variant ``eco``
      - ``eco/swap.tcl``
      - every banned cell replaced by an allowed size, only the replaced cells
        legalized, slew, capacitance, setup and hold repaired with allowed
-       cells, the touched nets listed and routed globally again
+       cells, the touched nets listed and their wires removed
      - ``eco_1_swap.odb``
    * - ``eco-route``
      - ``eco/route.tcl``
-     - detailed routing of the touched nets, antennas repaired, fill and
-       supplies
+     - global and detailed routing of the touched nets, antennas repaired,
+       fill and supplies
      - ``6_1_fill.odb``
    * - ``eco-finish``
      - the flow's final report and GDS on the updated platform
@@ -146,17 +146,21 @@ changes get placement estimates from the updated RC settings.
 Repair sees a net as a Steiner tree, which misses the detours that routing
 takes around the bank columns. ``repair_design`` therefore runs with 30% slew
 and capacitance margin, and a net that is still over its limit on its
-extracted wires gets an ``sg13g2_buf_4`` next to its driver. Setup is repaired
-to 0.05 ns and hold to 0.05 ns (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``).
+extracted wires gets an ``sg13g2_buf_4`` next to its driver. So does every
+SRAM data output above 80% of its 64 fF limit, because rerouted neighbours
+can add to a net that the ECO does not touch (16% on one of them). Setup is
+repaired to 0.05 ns and hold to 0.05 ns (``ECO_SETUP_MARGIN``,
+``ECO_HOLD_MARGIN``).
 
 A net is touched when it is new, when its pins changed, or when one of its
-cells moved or changed size. The global router reroutes only the nets that
-change while its incremental window is open, and a net made in an earlier
-session gets no route at all, so the window spans every edit of the swap
-stage. At its end the touched nets lose their wires and get new global
-routes, and the stage stops if one of them has none. The routing stage then
-runs the detailed router, which keeps the wires of the other nets. Antennas
-are repaired with diodes and the router is run again, at most five times.
+cells moved or changed size. The swap stage removes the wires of the touched
+nets and keeps those of the others. The global router routes only nets
+without wires, so in the routing stage it routes the touched nets around the
+kept wires, and the detailed router then routes them in turn. Antennas are
+repaired with diodes and the detailed router is run again, at most five
+times. The router's incremental mode was tried first and served worse: nets
+made in an earlier session got no route, and a window opened across the
+edits sent 49 nets of one bank channel on detours of over twice their length.
 
 The finish runs the flow's own final report and GDS on the variant ``eco``
 with ``PLATFORM_DIR`` set to the updated platform, so that its SPEF is
@@ -209,3 +213,90 @@ one row, and the banned-cell check on the frozen database.
    * - macros
      - the ten macros at their frozen places and orientations
      - ``eco-macros``: ``eco_macros.py``, start against ECO database
+
+Trial on run r07
+----------------
+
+The frozen database of the closing run does not exist yet, so the stages were
+tried on the routed database of run r07 (variant ``ctsfix``, flow of commit
+7fda196) with ``make eco ECO_START=build/flow/results/ihp-sg13g2/rfe/ctsfix/6_final.odb``,
+on four threads. The third trial ran the scripts of commit c0a7bed. The
+figures below are the own timing of stage a and of the final database, with
+the slow corner at 1.12 and the fast corner at 0.88 times the updated rules'
+capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r07 under the new capacitance
+     - after the ECO
+   * - banned instances
+     - 12,363 (4,979 ``sdfrbpq_1``, 4,035 ``buf_1``, 3,139 ``inv_1``, 210
+       ``dlygate4sd3_1``)
+     - 0
+   * - setup, ``func``, slow / typical / fast
+     - -0.214 ns (1 endpoint) / +2.194 / +2.852
+     - +0.465 / +2.346 / +2.957
+   * - setup, ``shift``, slow
+     - +4.332 ns
+     - +4.349 ns
+   * - hold, both modes, slow / typical / fast
+     - +0.075 / +0.017 / -0.016 ns (1 endpoint, ``scan_in[1]``)
+     - +0.161 / +0.088 / +0.022
+   * - slew misses, slow / typical / fast
+     - 20 / 0 / 0
+     - 0 / 0 / 0
+   * - capacitance misses, slow / typical / fast
+     - 15 / 7 / 1
+     - 0 / 0 / 0
+   * - clock insertion, register skew, slow
+     - 2.933 ns, 0.390 ns
+     - 2.935 ns, 0.383 ns
+   * - port registers, slow
+     - 2.665 to 2.862 ns
+     - 2.677 to 2.863 ns
+   * - hold buffers, share of cell area
+     - 0.504% (679,872 um² of cells)
+     - 0.329% (703,621 um² of cells)
+
+The swap replaced 12,363 cells, legalization moved them by 0.7 um on average
+and 49 um at most. Repair added 48 buffers for slew and capacitance, 2 driver
+buffers and 45 hold buffers (``sg13g2_buf_2``, 408 um², a median of 20 um
+from the pin they feed). 23,836 nets were touched and routed again. The
+detailed router ended with no violation, and after it 105 nets broke an
+antenna rule. Five rounds of repair brought that to 11, 4, 2, 1 and none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+   * - ``eco-time`` (three extractions, six timing sessions, clock figures)
+     - 2.5 min
+   * - ``eco-swap``
+     - 40 s
+   * - ``eco-route`` (first detailed route 15 min, antenna rounds 28 min)
+     - 44 min
+   * - ``eco-finish``
+     - 2.4 min
+   * - ``eco-final-time``
+     - 2.5 min
+
+``signoff run signoff/rfe_eco.toml -D start=ctsfix`` with ``--only`` frozen,
+equiv, structure, crossings, placement, macros, grid, routing, antenna,
+parasitics, slack, electrical, clocks, sdc, constrained, exceptions and
+corners passed all of these but electrical: one SRAM data output
+(``u_halftone.u_mask_sram.u_macro/A_DOUT[19]``) carried 64.56 fF at slow
+against 64 fF, which the own timing did not report. The SRAM output rule of
+the swap stage followed from it. Sign-off's setup slack was +0.465 ns, as in
+the own timing. The function checks, power, IR drop, DRC and LVS were not run
+on the trial.
+
+The first two trials failed. In the first, the global router's incremental
+mode, opened in the routing stage, gave the 62 nets that repair had made in
+the swap stage no route, and they were left open. In the second, the
+incremental window was opened across the edits of the swap stage, and 265
+nets came out over 1.5 times their frozen length (49 over twice), most of
+them in the channel of pair 3, which gave -0.899 ns of setup at slow and 25
+slew misses.
