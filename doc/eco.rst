@@ -220,7 +220,7 @@ Trial on run r07
 The frozen database of the closing run does not exist yet, so the stages were
 tried on the routed database of run r07 (variant ``ctsfix``, flow of commit
 7fda196) with ``make eco ECO_START=build/flow/results/ihp-sg13g2/rfe/ctsfix/6_final.odb``,
-on four threads. The third trial ran the scripts of commit c0a7bed. The
+on four threads. The fourth trial ran the scripts of commit 738c642. The
 figures below are the own timing of stage a and of the final database, with
 the slow corner at 1.12 and the fast corner at 0.88 times the updated rules'
 capacitance.
@@ -237,13 +237,13 @@ capacitance.
      - 0
    * - setup, ``func``, slow / typical / fast
      - -0.214 ns (1 endpoint) / +2.194 / +2.852
-     - +0.465 / +2.346 / +2.957
+     - +0.479 / +2.347 / +2.957
    * - setup, ``shift``, slow
      - +4.332 ns
-     - +4.349 ns
+     - +4.315 ns
    * - hold, both modes, slow / typical / fast
      - +0.075 / +0.017 / -0.016 ns (1 endpoint, ``scan_in[1]``)
-     - +0.161 / +0.088 / +0.022
+     - +0.154 / +0.083 / +0.028
    * - slew misses, slow / typical / fast
      - 20 / 0 / 0
      - 0 / 0 / 0
@@ -252,20 +252,21 @@ capacitance.
      - 0 / 0 / 0
    * - clock insertion, register skew, slow
      - 2.933 ns, 0.390 ns
-     - 2.935 ns, 0.383 ns
+     - 2.933 ns, 0.389 ns
    * - port registers, slow
      - 2.665 to 2.862 ns
-     - 2.677 to 2.863 ns
+     - 2.670 to 2.866 ns
    * - hold buffers, share of cell area
      - 0.504% (679,872 um² of cells)
-     - 0.329% (703,621 um² of cells)
+     - 0.329% (703,690 um² of cells)
 
-The swap replaced 12,363 cells, legalization moved them by 0.7 um on average
-and 49 um at most. Repair added 48 buffers for slew and capacitance, 2 driver
-buffers and 45 hold buffers (``sg13g2_buf_2``, 408 um², a median of 20 um
-from the pin they feed). 23,836 nets were touched and routed again. The
-detailed router ended with no violation, and after it 105 nets broke an
-antenna rule. Five rounds of repair brought that to 11, 4, 2, 1 and none.
+The swap replaced 12,363 cells, and legalization moved them by 0.7 um on
+average and 49 um at most. Repair added 48 buffers for slew and capacitance,
+6 driver buffers (2 over-limit nets, 4 SRAM outputs) and 45 hold buffers
+(``sg13g2_buf_2``, 408 um², a median of 20 um from the pin they feed).
+23,844 nets were touched and routed again. The detailed router ended with no
+violation, and after it 105 nets broke an antenna rule. Five rounds of repair
+brought that to 10, 3, 3, 1 and none.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +276,10 @@ antenna rule. Five rounds of repair brought that to 11, 4, 2, 1 and none.
    * - ``eco-time`` (three extractions, six timing sessions, clock figures)
      - 2.5 min
    * - ``eco-swap``
-     - 40 s
-   * - ``eco-route`` (first detailed route 15 min, antenna rounds 28 min)
-     - 44 min
+     - 41 s
+   * - ``eco-route`` (first detailed route about 15 min, antenna rounds the
+       rest)
+     - 41.5 min
    * - ``eco-finish``
      - 2.4 min
    * - ``eco-final-time``
@@ -286,17 +288,18 @@ antenna rule. Five rounds of repair brought that to 11, 4, 2, 1 and none.
 ``signoff run signoff/rfe_eco.toml -D start=ctsfix`` with ``--only`` frozen,
 equiv, structure, crossings, placement, macros, grid, routing, antenna,
 parasitics, slack, electrical, clocks, sdc, constrained, exceptions and
-corners passed all of these but electrical: one SRAM data output
-(``u_halftone.u_mask_sram.u_macro/A_DOUT[19]``) carried 64.56 fF at slow
-against 64 fF, which the own timing did not report. The SRAM output rule of
-the swap stage followed from it. Sign-off's setup slack was +0.465 ns, as in
-the own timing. The function checks, power, IR drop, DRC and LVS were not run
-on the trial.
+corners passed every one of them, with a setup slack of +0.479 ns and a hold
+slack of +0.040 ns. ``make eco-checks`` passed on the same database. The
+function checks, power, IR drop, DRC and LVS were not run on the trial.
 
-The first two trials failed. In the first, the global router's incremental
+Three trials came before. In the first, the global router's incremental
 mode, opened in the routing stage, gave the 62 nets that repair had made in
 the swap stage no route, and they were left open. In the second, the
 incremental window was opened across the edits of the swap stage, and 265
 nets came out over 1.5 times their frozen length (49 over twice), most of
 them in the channel of pair 3, which gave -0.899 ns of setup at slow and 25
-slew misses.
+slew misses. The third (commit c0a7bed) passed the same sign-off checks but
+electrical: one SRAM data output (``u_halftone.u_mask_sram.u_macro/A_DOUT[19]``)
+carried 64.56 fF at slow against 64 fF after its neighbours were rerouted,
+which the own timing did not report. The SRAM output rule of the swap stage
+followed from it.
