@@ -96,8 +96,8 @@ eco-time: $(ECO_TIME_REPORT)
 $(ECO_TIME_REPORT): $(foreach corner,$(ECO_CORNERS),$(ECO_OBJECTS)/start_$(corner).spef) eco/time.tcl
 	$(call eco_timing,$(ECO_START),start,$@)
 
-# stage b: banned cells swapped for allowed sizes, legalized, setup and hold repaired, and the touched
-# nets routed globally again
+# stage b: banned cells swapped for allowed sizes, legalized, setup and hold repaired, and the wires of
+# the touched nets removed
 ECO_SWAP_ODB = $(ECO_RESULTS)/eco_1_swap.odb
 ECO_TOUCHED = $(ECO_OBJECTS)/touched_nets.txt
 ECO_SETUP_MARGIN ?= 0.05
@@ -117,8 +117,8 @@ $(ECO_SWAP_ODB): $(ECO_START) $(ECO_OBJECTS)/start_slow.spef $(ECO_OBJECTS)/star
 	  || { tail -20 $(ECO_LOGS)/eco_1_swap.log; exit 1; }
 	@grep '^eco_swap: ' $(ECO_LOGS)/eco_1_swap.log
 
-# stage c: detailed routing of the touched nets, antennas, fill and supplies; the flow's finish then
-# writes the views
+# stage c: global and detailed routing of the touched nets, antennas, fill and supplies; the flow's
+# finish then writes the views
 ECO_ROUTE_ODB = $(ECO_RESULTS)/6_1_fill.odb
 eco-route: $(ECO_ROUTE_ODB)
 
