@@ -134,6 +134,19 @@ gap. Every macro origin lies on the site and row grid, which is a multiple of
 the 5 nm manufacturing grid. The macro placer of the flow finds every macro
 fixed and leaves them.
 
+The zones say where the plan wants each unit; only the macros, pins and
+channel registers are held there. The timing-driven placer puts issue, ROP and
+the drain in the north band, next to the aligners and the video pins, and
+leaves the spine to the clock hub and a few hundred cells. An attempt to hold
+the 942 issue and ROP registers and the 2,016 cells that only they read in a
+placement region over the spine failed in the global placer, which subtracted
+the whole design's macro area from the region and diverged (run r08). The
+placement is therefore left as the placer finds it. The write data then
+reaches the four pairs over 1,054 to 1,563 um on average per pair (run r09),
+and the routed repair buffers the few nets that the detours round the columns
+take over their limits. The worst setup path runs from the issue stage to pair
+0's write data.
+
 Keep-outs
 ~~~~~~~~~
 

@@ -323,10 +323,36 @@ Number ranges
 Size parameter
 --------------
 
-``NUM_STEPPERS`` sets the number of edge steppers, 1 to 3. It is chosen after
-the first synthesis to come nearest 31,000 instances, and is 1: the count
-without buffers and ties was 28,283 with one stepper, 33,825 with two and
-39,282 with three (run record r01).
+``NUM_STEPPERS`` sets the number of edge steppers, 1 to 3. It was chosen after
+the first synthesis to come nearest the planned 31,000 instances, and is 1:
+the count without buffers and ties was 28,283 with one stepper, 33,825 with
+two and 39,282 with three (run record r01).
+
+The 31,000 was an estimate. The routed block has 41,415 standard-cell
+instances and ten SRAMs (run r12), counted as integration counts them, with
+fill left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Instances
+   * - logic
+     - 23,288
+   * - scan flops
+     - 4,982
+   * - clock tree
+     - 1,706
+   * - timing repair buffers
+     - 4,735
+   * - hold buffers
+     - 46
+   * - tie cells (one for each flop without reset and each constant SRAM pin)
+     - 6,426
+   * - antenna diodes
+     - 232
+
+The planned size of the block is therefore 41,400 standard-cell instances.
 
 Implementation
 --------------

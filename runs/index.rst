@@ -124,3 +124,13 @@ Runs
      - 0
      - 677,580
      - r11_signoff.rst
+   * - r12
+     - 944a4c3
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +0.185
+     - 0.000
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 677,936
+     - r12_signoff.rst

@@ -45,6 +45,8 @@ if {[info exists ::env(RFE_SPEF)] && $::env(RFE_SPEF) ne ""} {
 } else {
     estimate_parasitics -placement
 }
+# arrivals are read from a full timing update, which a property query alone does not start after read_spef
+sta::find_timing
 
 # the block's own mean register arrival gives the corner's scale for the neighbours' trees
 set arrivals {}

@@ -54,6 +54,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# power: the chip feeds the block where its TopMetal2 straps cross the TopMetal1 straps (the integration
+# notes, Chip grid and IR drop); the points are written by scripts/feed_points.py from the final database
+
+[power]
+sources.VDD = [["TopMetal1", 83.08, 50.00], ["TopMetal1", 183.08, 50.00], ["TopMetal1", 283.08, 50.00], ["TopMetal1", 383.08, 50.00], ["TopMetal1", 483.08, 50.00], ["TopMetal1", 583.08, 50.00], ["TopMetal1", 683.08, 50.00], ["TopMetal1", 783.08, 50.00], ["TopMetal1", 883.08, 50.00], ["TopMetal1", 983.08, 50.00], ["TopMetal1", 1083.08, 50.00], ["TopMetal1", 1183.08, 50.00], ["TopMetal1", 1283.08, 50.00], ["TopMetal1", 1383.08, 50.00], ["TopMetal1", 1483.08, 50.00], ["TopMetal1", 1583.08, 50.00], ["TopMetal1", 1683.08, 50.00], ["TopMetal1", 1783.08, 50.00], ["TopMetal1", 1883.08, 50.00], ["TopMetal1", 1983.08, 50.00], ["TopMetal1", 2083.08, 50.00], ["TopMetal1", 2183.08, 50.00], ["TopMetal1", 2283.08, 50.00], ["TopMetal1", 2383.08, 50.00], ["TopMetal1", 83.08, 250.00], ["TopMetal1", 183.08, 250.00], ["TopMetal1", 283.08, 250.00], ["TopMetal1", 383.08, 250.00], ["TopMetal1", 483.08, 250.00], ["TopMetal1", 583.08, 250.00], ["TopMetal1", 683.08, 250.00], ["TopMetal1", 783.08, 250.00], ["TopMetal1", 883.08, 250.00], ["TopMetal1", 983.08, 250.00], ["TopMetal1", 1083.08, 250.00], ["TopMetal1", 1183.08, 250.00], ["TopMetal1", 1283.08, 250.00], ["TopMetal1", 1383.08, 250.00], ["TopMetal1", 1483.08, 250.00], ["TopMetal1", 1583.08, 250.00], ["TopMetal1", 1683.08, 250.00], ["TopMetal1", 1783.08, 250.00], ["TopMetal1", 1883.08, 250.00], ["TopMetal1", 1983.08, 250.00], ["TopMetal1", 2083.08, 250.00], ["TopMetal1", 2183.08, 250.00], ["TopMetal1", 2283.08, 250.00], ["TopMetal1", 2383.08, 250.00], ["TopMetal1", 83.08, 450.00], ["TopMetal1", 183.08, 450.00], ["TopMetal1", 283.08, 450.00], ["TopMetal1", 383.08, 450.00], ["TopMetal1", 483.08, 450.00], ["TopMetal1", 583.08, 450.00], ["TopMetal1", 683.08, 450.00], ["TopMetal1", 783.08, 450.00], ["TopMetal1", 883.08, 450.00], ["TopMetal1", 983.08, 450.00], ["TopMetal1", 1083.08, 450.00], ["TopMetal1", 1183.08, 450.00], ["TopMetal1", 1283.08, 450.00], ["TopMetal1", 1383.08, 450.00], ["TopMetal1", 1483.08, 450.00], ["TopMetal1", 1583.08, 450.00], ["TopMetal1", 1683.08, 450.00], ["TopMetal1", 1783.08, 450.00], ["TopMetal1", 1883.08, 450.00], ["TopMetal1", 1983.08, 450.00], ["TopMetal1", 2083.08, 450.00], ["TopMetal1", 2183.08, 450.00], ["TopMetal1", 2283.08, 450.00], ["TopMetal1", 2383.08, 450.00], ["TopMetal1", 83.08, 650.00], ["TopMetal1", 183.08, 650.00], ["TopMetal1", 283.08, 650.00], ["TopMetal1", 383.08, 650.00], ["TopMetal1", 483.08, 650.00], ["TopMetal1", 583.08, 650.00], ["TopMetal1", 683.08, 650.00], ["TopMetal1", 783.08, 650.00], ["TopMetal1", 883.08, 650.00], ["TopMetal1", 983.08, 650.00], ["TopMetal1", 1083.08, 650.00], ["TopMetal1", 1183.08, 650.00], ["TopMetal1", 1283.08, 650.00], ["TopMetal1", 1383.08, 650.00], ["TopMetal1", 1483.08, 650.00], ["TopMetal1", 1583.08, 650.00], ["TopMetal1", 1683.08, 650.00], ["TopMetal1", 1783.08, 650.00], ["TopMetal1", 1883.08, 650.00], ["TopMetal1", 1983.08, 650.00], ["TopMetal1", 2083.08, 650.00], ["TopMetal1", 2183.08, 650.00], ["TopMetal1", 2283.08, 650.00], ["TopMetal1", 2383.08, 650.00], ["TopMetal1", 83.08, 850.00], ["TopMetal1", 183.08, 850.00], ["TopMetal1", 283.08, 850.00], ["TopMetal1", 383.08, 850.00], ["TopMetal1", 483.08, 850.00], ["TopMetal1", 583.08, 850.00], ["TopMetal1", 683.08, 850.00], ["TopMetal1", 783.08, 850.00], ["TopMetal1", 883.08, 850.00], ["TopMetal1", 983.08, 850.00], ["TopMetal1", 1083.08, 850.00], ["TopMetal1", 1183.08, 850.00], ["TopMetal1", 1283.08, 850.00], ["TopMetal1", 1383.08, 850.00], ["TopMetal1", 1483.08, 850.00], ["TopMetal1", 1583.08, 850.00], ["TopMetal1", 1683.08, 850.00], ["TopMetal1", 1783.08, 850.00], ["TopMetal1", 1883.08, 850.00], ["TopMetal1", 1983.08, 850.00], ["TopMetal1", 2083.08, 850.00], ["TopMetal1", 2183.08, 850.00], ["TopMetal1", 2283.08, 850.00], ["TopMetal1", 2383.08, 850.00], ["TopMetal1", 83.08, 1050.00], ["TopMetal1", 183.08, 1050.00], ["TopMetal1", 283.08, 1050.00], ["TopMetal1", 383.08, 1050.00], ["TopMetal1", 483.08, 1050.00], ["TopMetal1", 583.08, 1050.00], ["TopMetal1", 683.08, 1050.00], ["TopMetal1", 783.08, 1050.00], ["TopMetal1", 883.08, 1050.00], ["TopMetal1", 983.08, 1050.00], ["TopMetal1", 1083.08, 1050.00], ["TopMetal1", 1183.08, 1050.00], ["TopMetal1", 1283.08, 1050.00], ["TopMetal1", 1383.08, 1050.00], ["TopMetal1", 1483.08, 1050.00], ["TopMetal1", 1583.08, 1050.00], ["TopMetal1", 1683.08, 1050.00], ["TopMetal1", 1783.08, 1050.00], ["TopMetal1", 1883.08, 1050.00], ["TopMetal1", 1983.08, 1050.00], ["TopMetal1", 2083.08, 1050.00], ["TopMetal1", 2183.08, 1050.00], ["TopMetal1", 2283.08, 1050.00], ["TopMetal1", 2383.08, 1050.00], ["TopMetal1", 83.08, 1250.00], ["TopMetal1", 183.08, 1250.00], ["TopMetal1", 283.08, 1250.00], ["TopMetal1", 383.08, 1250.00], ["TopMetal1", 483.08, 1250.00], ["TopMetal1", 583.08, 1250.00], ["TopMetal1", 683.08, 1250.00], ["TopMetal1", 783.08, 1250.00], ["TopMetal1", 883.08, 1250.00], ["TopMetal1", 983.08, 1250.00], ["TopMetal1", 1083.08, 1250.00], ["TopMetal1", 1183.08, 1250.00], ["TopMetal1", 1283.08, 1250.00], ["TopMetal1", 1383.08, 1250.00], ["TopMetal1", 1483.08, 1250.00], ["TopMetal1", 1583.08, 1250.00], ["TopMetal1", 1683.08, 1250.00], ["TopMetal1", 1783.08, 1250.00], ["TopMetal1", 1883.08, 1250.00], ["TopMetal1", 1983.08, 1250.00], ["TopMetal1", 2083.08, 1250.00], ["TopMetal1", 2183.08, 1250.00], ["TopMetal1", 2283.08, 1250.00], ["TopMetal1", 2383.08, 1250.00], ["TopMetal1", 83.08, 1450.00], ["TopMetal1", 183.08, 1450.00], ["TopMetal1", 283.08, 1450.00], ["TopMetal1", 383.08, 1450.00], ["TopMetal1", 483.08, 1450.00], ["TopMetal1", 583.08, 1450.00], ["TopMetal1", 683.08, 1450.00], ["TopMetal1", 783.08, 1450.00], ["TopMetal1", 883.08, 1450.00], ["TopMetal1", 983.08, 1450.00], ["TopMetal1", 1083.08, 1450.00], ["TopMetal1", 1183.08, 1450.00], ["TopMetal1", 1283.08, 1450.00], ["TopMetal1", 1383.08, 1450.00], ["TopMetal1", 1483.08, 1450.00], ["TopMetal1", 1583.08, 1450.00], ["TopMetal1", 1683.08, 1450.00], ["TopMetal1", 1783.08, 1450.00], ["TopMetal1", 1883.08, 1450.00], ["TopMetal1", 1983.08, 1450.00], ["TopMetal1", 2083.08, 1450.00], ["TopMetal1", 2183.08, 1450.00], ["TopMetal1", 2283.08, 1450.00], ["TopMetal1", 2383.08, 1450.00]]
+sources.VSS = [["TopMetal1", 33.08, 150.00], ["TopMetal1", 133.08, 150.00], ["TopMetal1", 233.08, 150.00], ["TopMetal1", 333.08, 150.00], ["TopMetal1", 433.08, 150.00], ["TopMetal1", 533.08, 150.00], ["TopMetal1", 633.08, 150.00], ["TopMetal1", 733.08, 150.00], ["TopMetal1", 833.08, 150.00], ["TopMetal1", 933.08, 150.00], ["TopMetal1", 1033.08, 150.00], ["TopMetal1", 1133.08, 150.00], ["TopMetal1", 1233.08, 150.00], ["TopMetal1", 1333.08, 150.00], ["TopMetal1", 1433.08, 150.00], ["TopMetal1", 1533.08, 150.00], ["TopMetal1", 1633.08, 150.00], ["TopMetal1", 1733.08, 150.00], ["TopMetal1", 1833.08, 150.00], ["TopMetal1", 1933.08, 150.00], ["TopMetal1", 2033.08, 150.00], ["TopMetal1", 2133.08, 150.00], ["TopMetal1", 2233.08, 150.00], ["TopMetal1", 2333.08, 150.00], ["TopMetal1", 2433.08, 150.00], ["TopMetal1", 33.08, 350.00], ["TopMetal1", 133.08, 350.00], ["TopMetal1", 233.08, 350.00], ["TopMetal1", 333.08, 350.00], ["TopMetal1", 433.08, 350.00], ["TopMetal1", 533.08, 350.00], ["TopMetal1", 633.08, 350.00], ["TopMetal1", 733.08, 350.00], ["TopMetal1", 833.08, 350.00], ["TopMetal1", 933.08, 350.00], ["TopMetal1", 1033.08, 350.00], ["TopMetal1", 1133.08, 350.00], ["TopMetal1", 1233.08, 350.00], ["TopMetal1", 1333.08, 350.00], ["TopMetal1", 1433.08, 350.00], ["TopMetal1", 1533.08, 350.00], ["TopMetal1", 1633.08, 350.00], ["TopMetal1", 1733.08, 350.00], ["TopMetal1", 1833.08, 350.00], ["TopMetal1", 1933.08, 350.00], ["TopMetal1", 2033.08, 350.00], ["TopMetal1", 2133.08, 350.00], ["TopMetal1", 2233.08, 350.00], ["TopMetal1", 2333.08, 350.00], ["TopMetal1", 2433.08, 350.00], ["TopMetal1", 33.08, 550.00], ["TopMetal1", 133.08, 550.00], ["TopMetal1", 233.08, 550.00], ["TopMetal1", 333.08, 550.00], ["TopMetal1", 433.08, 550.00], ["TopMetal1", 533.08, 550.00], ["TopMetal1", 633.08, 550.00], ["TopMetal1", 733.08, 550.00], ["TopMetal1", 833.08, 550.00], ["TopMetal1", 933.08, 550.00], ["TopMetal1", 1033.08, 550.00], ["TopMetal1", 1133.08, 550.00], ["TopMetal1", 1233.08, 550.00], ["TopMetal1", 1333.08, 550.00], ["TopMetal1", 1433.08, 550.00], ["TopMetal1", 1533.08, 550.00], ["TopMetal1", 1633.08, 550.00], ["TopMetal1", 1733.08, 550.00], ["TopMetal1", 1833.08, 550.00], ["TopMetal1", 1933.08, 550.00], ["TopMetal1", 2033.08, 550.00], ["TopMetal1", 2133.08, 550.00], ["TopMetal1", 2233.08, 550.00], ["TopMetal1", 2333.08, 550.00], ["TopMetal1", 2433.08, 550.00], ["TopMetal1", 33.08, 750.00], ["TopMetal1", 133.08, 750.00], ["TopMetal1", 233.08, 750.00], ["TopMetal1", 333.08, 750.00], ["TopMetal1", 433.08, 750.00], ["TopMetal1", 533.08, 750.00], ["TopMetal1", 633.08, 750.00], ["TopMetal1", 733.08, 750.00], ["TopMetal1", 833.08, 750.00], ["TopMetal1", 933.08, 750.00], ["TopMetal1", 1033.08, 750.00], ["TopMetal1", 1133.08, 750.00], ["TopMetal1", 1233.08, 750.00], ["TopMetal1", 1333.08, 750.00], ["TopMetal1", 1433.08, 750.00], ["TopMetal1", 1533.08, 750.00], ["TopMetal1", 1633.08, 750.00], ["TopMetal1", 1733.08, 750.00], ["TopMetal1", 1833.08, 750.00], ["TopMetal1", 1933.08, 750.00], ["TopMetal1", 2033.08, 750.00], ["TopMetal1", 2133.08, 750.00], ["TopMetal1", 2233.08, 750.00], ["TopMetal1", 2333.08, 750.00], ["TopMetal1", 2433.08, 750.00], ["TopMetal1", 33.08, 950.00], ["TopMetal1", 133.08, 950.00], ["TopMetal1", 233.08, 950.00], ["TopMetal1", 333.08, 950.00], ["TopMetal1", 433.08, 950.00], ["TopMetal1", 533.08, 950.00], ["TopMetal1", 633.08, 950.00], ["TopMetal1", 733.08, 950.00], ["TopMetal1", 833.08, 950.00], ["TopMetal1", 933.08, 950.00], ["TopMetal1", 1033.08, 950.00], ["TopMetal1", 1133.08, 950.00], ["TopMetal1", 1233.08, 950.00], ["TopMetal1", 1333.08, 950.00], ["TopMetal1", 1433.08, 950.00], ["TopMetal1", 1533.08, 950.00], ["TopMetal1", 1633.08, 950.00], ["TopMetal1", 1733.08, 950.00], ["TopMetal1", 1833.08, 950.00], ["TopMetal1", 1933.08, 950.00], ["TopMetal1", 2033.08, 950.00], ["TopMetal1", 2133.08, 950.00], ["TopMetal1", 2233.08, 950.00], ["TopMetal1", 2333.08, 950.00], ["TopMetal1", 2433.08, 950.00], ["TopMetal1", 33.08, 1150.00], ["TopMetal1", 133.08, 1150.00], ["TopMetal1", 233.08, 1150.00], ["TopMetal1", 333.08, 1150.00], ["TopMetal1", 433.08, 1150.00], ["TopMetal1", 533.08, 1150.00], ["TopMetal1", 633.08, 1150.00], ["TopMetal1", 733.08, 1150.00], ["TopMetal1", 833.08, 1150.00], ["TopMetal1", 933.08, 1150.00], ["TopMetal1", 1033.08, 1150.00], ["TopMetal1", 1133.08, 1150.00], ["TopMetal1", 1233.08, 1150.00], ["TopMetal1", 1333.08, 1150.00], ["TopMetal1", 1433.08, 1150.00], ["TopMetal1", 1533.08, 1150.00], ["TopMetal1", 1633.08, 1150.00], ["TopMetal1", 1733.08, 1150.00], ["TopMetal1", 1833.08, 1150.00], ["TopMetal1", 1933.08, 1150.00], ["TopMetal1", 2033.08, 1150.00], ["TopMetal1", 2133.08, 1150.00], ["TopMetal1", 2233.08, 1150.00], ["TopMetal1", 2333.08, 1150.00], ["TopMetal1", 2433.08, 1150.00], ["TopMetal1", 33.08, 1350.00], ["TopMetal1", 133.08, 1350.00], ["TopMetal1", 233.08, 1350.00], ["TopMetal1", 333.08, 1350.00], ["TopMetal1", 433.08, 1350.00], ["TopMetal1", 533.08, 1350.00], ["TopMetal1", 633.08, 1350.00], ["TopMetal1", 733.08, 1350.00], ["TopMetal1", 833.08, 1350.00], ["TopMetal1", 933.08, 1350.00], ["TopMetal1", 1033.08, 1350.00], ["TopMetal1", 1133.08, 1350.00], ["TopMetal1", 1233.08, 1350.00], ["TopMetal1", 1333.08, 1350.00], ["TopMetal1", 1433.08, 1350.00], ["TopMetal1", 1533.08, 1350.00], ["TopMetal1", 1633.08, 1350.00], ["TopMetal1", 1733.08, 1350.00], ["TopMetal1", 1833.08, 1350.00], ["TopMetal1", 1933.08, 1350.00], ["TopMetal1", 2033.08, 1350.00], ["TopMetal1", 2133.08, 1350.00], ["TopMetal1", 2233.08, 1350.00], ["TopMetal1", 2333.08, 1350.00], ["TopMetal1", 2433.08, 1350.00]]
+
 # structure
 
 [[allow]]
@@ -114,3 +121,27 @@ reason = "the stepper's clock gate opens in IDLE only while trap_valid is high, 
 module = "rfe_stepper"
 text = ["default: begin"]
 reason = "the state register holds only the seven named codes; no input leads to the eighth"
+
+# bound assertions
+
+# The main bench stays at the ports, so that it runs on the netlists too. This copy adds assertions bound to every
+# sg13g2_slgcp_1 and to rfe_reg_bridge, which attach only where those modules are instantiated.
+
+[[extra_bench]]
+top = "rfe_tb"
+files = ["tb/rfe_port_checker.sv", "tb/rfe_gate_checker.sv", "tb/rfe_bridge_checker.sv", "tb/rfe_tb.sv", "tb/rfe_binds.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=cases +cases=smoke,commands,rop_all,random_mix +stall_permille=1 +stall_max=2000 +seed=1",
+  "+test=cases +cases=brush_phase,tile_widths,mask_widths,width_masks +seed=2",
+  "+test=cases +cases=load_order,sloped,empty +stall_permille=1 +stall_max=2000 +seed=3",
+  "+test=cases +cases=extreme,overlap,workload +gap_pct=0 +ready_pct=100 +seed=4",
+  "+test=cases +cases=err_orphan_edges,err_lost_edges,err_lost_edges_band_end,err_lost_edges_next,err_opcode,err_no_band,err_band_sequence,err_geometry +seed=5",
+  "+test=cases +cases=handoff,random_mix +stall_permille=2 +stall_max=6000 +seed=6",
+  "+test=cases +cases=tile_widths,mask_widths,sloped +gap_pct=0 +ready_pct=100 +seed=12",
+  "+test=regs +seed=7",
+  "+test=resets +cases=handoff +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+  "+test=resets +cases=load_order +seed=11",
+  "+test=reset_sweep +seed=9",
+  "+test=workload +seed=10",
+]
