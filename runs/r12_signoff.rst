@@ -9,6 +9,26 @@ nothing to judge: no shared lock in the checkout, no frozen table, no
 hardened block, no fault entry, and the record was written by this run), and
 every own check passed. ``runs/signoff.csv`` holds the recorded figures.
 
+The own clock and port checks of this run did not read sign-off's extracted
+parasitics as intended: ``mk/signoff.mk`` of 944a4c3 did not pass them on, so
+the two checks timed the clock-tree database with the flow's estimate. Both
+were run again afterwards on this run's final database with sign-off's
+parasitics at every corner (``make clock-figures port-timing
+OWN_SPEF_DIR=build/signoff/rfe/parasitics``, with ``port_timing.tcl`` of
+c2ccfd1, since the script of 944a4c3 crashed reading arrivals from a SPEF).
+Both then miss, by small amounts, and stand in ``signoff/pending``:
+
+.. code-block:: text
+
+   clock_figures: slow    sram_lead_pair0_least          0.946 ns  limit 1.0 to 1.3  MISS
+   port_timing: fast  command  hold  worst slack  -0.005 ns  MISS
+   port_timing: fast  video    hold  worst slack  -0.001 ns  MISS
+
+Extraction reads pair 0's launch registers and the port registers 0.05 to
+0.07 ns earlier than the estimate on which the tree's delay stages were set.
+Sign-off's own setup, hold and port budgets pass, so neither costs a timed
+path; the lead and the neighbours' trees are the block's own targets.
+
 The routed repair ran two rounds. The first repaired seven nets and met setup
 and hold; the second buffered seven nets still over their limits (four SRAM
 inputs, two tile SRAM outputs, one write-data net) and repaired setup after
@@ -40,16 +60,19 @@ its design repair, which added 27 cells. No third round was needed:
      - +0.182, +0.100, +0.039 ns
    * - insertion, slow, typical, fast (extracted)
      - at most 3.0 ns
-     - 2.842, 1.867, 1.320 ns
-   * - register skew, slow, typical, fast
+     - 2.783, 1.778, 1.214 ns
+   * - register skew, slow, typical, fast (extracted)
      - at most 0.6 ns
-     - 0.262, 0.190, 0.159 ns
-   * - port registers, slow
+     - 0.319, 0.189, 0.114 ns
+   * - port registers, slow (extracted)
      - 2.6 to 3.0 ns, within 0.4 ns of the mean
-     - 2.660 to 2.747 ns, -0.068 to +0.019 ns
-   * - SRAM lead, slow
+     - 2.610 to 2.722 ns, -0.042 to +0.069 ns
+   * - SRAM lead, slow (extracted)
      - 1.0 to 1.3 ns
-     - 1.020 to 1.231 ns
+     - 0.946 to 1.128 ns (pair 0 short)
+   * - port hold against the neighbours' trees, fast (extracted)
+     - slack >= 0
+     - command -0.005 ns, video -0.001 ns
    * - hold buffers
      - under 8% of cell area
      - 46, 0.111%
