@@ -119,6 +119,22 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_*"] -filter "
     }
 }
 
+# Other drivers are held 15% below their capacitance limit at the slow corner for the same reason: the
+# first ECO on run r12's database left one write-data net (_46450_/Y) 3% over after rerouting.
+set_max_capacitance 0.255 [current_design]
+with_output_to_variable near_limit {
+    report_check_types -max_capacitance -violators
+}
+set_max_capacitance 1.0 [current_design]
+foreach line [split $near_limit "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] eq "output" && ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend over [get_full_name [get_nets -of_objects $pin]]
+        }
+    }
+}
+
 set count 0
 foreach net [lsort -unique $over] {
     set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets $net] -filter "direction==output"]]
