@@ -76,7 +76,11 @@ column names what has been run here since.
      - medium
      - The frozen design keeps the kit as released, the floorplan leaves row
        room for the growth, and hold repair is kept small.
-     - not built yet: the late-kit ECO run
+     - run r13: the allowed scan flop ``sg13g2_sdfrbpq_2`` is one site wider
+       (17.28 um against 16.80 um), so legalization moved the 12,216 swapped
+       cells by 0.7 um on average and 49 um at most; the ban cost three hold
+       buffers of ``sg13g2_buf_2``, and the 46 delay gates became
+       ``sg13g2_buf_2``
    * - R9
      - With a 0.8 ns SRAM clock lead and a write-data register 0.3 ns early,
        data-in hold at the SRAM fails by 0.32 ns at the slow corner.

@@ -134,3 +134,13 @@ Runs
      - 0
      - 677,936
      - r12_signoff.rst
+   * - r13
+     - 8b4e2dd (ECO), 3170809 (sign-off)
+     - late-kit ECO on r12's database and its sign-off
+     - +0.454
+     - 0.000
+     - +0.030 (fast)
+     - 0
+     - 0
+     - not read
+     - r13_eco.rst

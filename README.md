@@ -6,93 +6,124 @@ display-list interpreter as 128-bit words, steps each trapezoid's edges into
 one span per line, fills the spans with a brush, tile and halftone mask under
 any ROP3 code into a two-buffer band memory of eight 512x64 SRAMs, and drains
 finished 16-line bands of 8,192 pixels to the video formatter. It is built
-for 115.2 MHz on IHP SG13G2, flat, with ten SRAM macros, 28,283 logic cells
-at synthesis and 42,899 instances after routing with buffers and ties
-(run r04).
+for 115.2 MHz on IHP SG13G2, flat, with ten SRAM macros and 41,415 standard
+cells after routing (run r12), of which 23,288 are logic.
 
 ![routed layout, one colour a unit](runs/layout_routed.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout
-(run r06, commit 925a532) took it to GDS and ran the whole sign-off in both
-modes at the slow, typical and fast corners: setup meets everywhere, routing,
-antennas, DRC and LVS pass, and the misses that remain are listed by class in
-`signoff/pending` and below. Run r07 then took the same placement through
-the clock tree with its net names mended and passed the checks that r06
-could not read. The block is flat, so there is no flat timing
-across levels to add.
+**Sign-off status.** One `make signoff` from a clean checkout of commit
+944a4c3 (run r12) gave `SIGNOFF PASS rfe` for the frozen design: setup, hold,
+electrical limits, clocks, port budgets, routing, antennas, DRC, LVS, IR drop,
+equivalence, gate simulation, crossings, bench, coverage and mutants. Two of
+the project's own targets are not met on the final database with sign-off's
+extracted parasitics, and stand in `signoff/pending`: the SRAM clock lead of
+pair 0 (0.946 ns against 1.0 ns) and hold against the neighbours' clock trees
+at the fast corner (-0.005 ns on the command inputs, -0.001 ns on the video
+outputs). The frozen design is therefore **not fully signed off**. The
+late-kit ECO is described under its own heading below.
 
-RTL freeze: the RTL is frozen at commit 6e3d8c1. The first full pass called
-for no RTL change, since every setup path meets with extracted parasitics and
-the misses lie in the flow. From here on an RTL change needs a reason from a
-report, a review finding or a failing test.
+RTL freeze: the RTL is frozen at commit 6e3d8c1, and closure changed none of
+it. The outline is fixed at a die of 2,447.52 x 1,542.24 um.
 
 ## Targets and measured results
 
-Each figure names its run (record in `runs/`) and the commit it was measured
-on. r06 is `make signoff` from a clean checkout with sign-off's own
-extraction; r01 to r04 are earlier runs that stopped at a stage or ran on
-the stock clock tree.
+Each figure names its run (record in `runs/`) and commit. r12 is the closing
+`make signoff` from a clean checkout, with sign-off's own extraction (slow
+corner capacitance times 1.12, fast times 0.88). Clock and port figures are
+the own scripts' on r12's final database with sign-off's parasitics, run
+after r12 with the scripts of c2ccfd1.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.354 ns (func); +4.50 ns (shift) | r06, 925a532 |
-| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.008 ns slow, -0.004 ns typical, -0.031 ns fast (2 endpoints: scan_in[1] into the first flop of chain 1) | r07, 7fda196 |
-| clk_reg and scan shift | 50 ns | shift setup +4.50 ns at slow; shift hold as above | r06, 925a532 |
-| clk_core insertion delay | <= 3.0 ns | 2.937 ns slow, 2.002 typical, 1.472 fast (own clock script on the routed database, placement parasitics) | r06, 925a532 |
-| clk_core register skew | <= 0.6 ns | 0.249 ns slow, 0.227 typical, 0.222 fast (same script) | r06, 925a532 |
-| port registers against the register mean | within 0.4 ns | -0.042 to +0.040 ns at slow; sign-off's clocks check passes at every corner | r06, 925a532 |
-| port register arrival, slow | 2.6 to 3.0 ns | 2.813 to 2.896 ns | r06, 925a532 |
-| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | 1.051 to 1.281 ns | r06, 925a532 |
-| clock-pin slew, typical | <= 150 ps | passes (sign-off clocks check) | r06, 925a532 |
-| command link budget in and out | 3.5 ns | sdc check passes | r06, 925a532 |
-| video link budget in and out | 4.3 ns, 40 fF | sdc check passes | r06, 925a532 |
-| register port budget | 20 ns each way | sdc check passes | r06, 925a532 |
-| hold buffers | < 8% of cell area | 0.504% of cell area | r06, 925a532 |
-| core aspect | 1.6:1 | 1.597 (2,427.36 x 1,519.56 um) | r02, 536a3b8 |
-| starting utilization | 52% | 52.0% at the floorplan, 53% after placement | r02, 536a3b8 |
-| pin sides | cmd, reg, clocks, resets, scan west; vid east | as planned, 158 floorplan items pass | r02, 536a3b8 |
-| signal layers | Metal1 to Metal5 | routing check passes with Metal5 as top layer | r06, 925a532 |
-| grid layers | Metal5 and TopMetal1, nothing on TopMetal2 | TopMetal1 straps over the core, Metal5 over every SRAM, nothing on TopMetal2 | r02, 536a3b8 |
-| static IR drop per rail | <= 3% | 0.169% (2.0 mV) at 43.1 mW on the workload, fed at every TopMetal1 pin (no chip feed points given yet) | r07, 7fda196 |
-| DRC and LVS | no marker | DRC (main and extra rules) and LVS pass; no router marker, no antenna violation | r06, 925a532 |
-| size | about 31,000 instances, ten SRAMs | 28,283 cells at synthesis less buffers and ties; 39,269 placed instances with 6,426 tie cells | r01, c965234; r02, 536a3b8 |
-| long-span rate, drain active | >= 750 permille | 750 | r06, 925a532 |
-| long-span rate, drain idle | >= 1000 permille | 1000 | r06, 925a532 |
-| bench, coverage, mutants, gate simulation | pass, 90% lines and branches | bench, coverage (100% lines and branches) and mutants pass (r06); gate simulation passes on the synthesized and the final netlist (r07) | r06, 925a532; r07, 7fda196 |
+| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.185 ns func, +3.628 ns shift; typical +2.279, fast +2.903 (func) | r12, 944a4c3 |
+| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.182, +0.100, +0.039 ns, both modes | r12, 944a4c3 |
+| electrical: slew, capacitance (SRAM data out 64 fF), fanout 8 | none over | none over, both modes, every corner | r12, 944a4c3 |
+| clk_reg and scan shift | 50 ns | shift setup +3.628 ns at slow, hold as above | r12, 944a4c3 |
+| clk_core insertion delay | <= 3.0 ns | 2.783 ns slow, 1.778 typical, 1.214 fast (extracted) | r12, 944a4c3 |
+| clk_core register skew | <= 0.6 ns | 0.319 ns slow, 0.189 typical, 0.114 fast (extracted) | r12, 944a4c3 |
+| port registers against the register mean | within 0.4 ns | -0.042 to +0.069 ns at slow; sign-off's clocks check passes at every corner | r12, 944a4c3 |
+| port register arrival, slow | 2.6 to 3.0 ns | 2.610 to 2.722 ns (extracted) | r12, 944a4c3 |
+| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | **0.946** to 1.128 ns (pair 0 short; open) | r12, 944a4c3 |
+| port hold against the neighbours' 3.0 ns trees | slack >= 0 | slow +0.174 ns; fast **-0.005** ns command, **-0.001** ns video (open) | r12, 944a4c3 |
+| clock-pin slew, typical | <= 150 ps | 104 ps worst (sign-off clocks check) | r12, 944a4c3 |
+| command link budget in and out | 3.5 ns | sdc check passes | r12, 944a4c3 |
+| video link budget in and out | 4.3 ns, 40 fF | sdc check passes | r12, 944a4c3 |
+| register port budget | 20 ns each way | sdc check passes | r12, 944a4c3 |
+| hold buffers | < 8% of cell area | 46 buffers, 0.111% of cell area | r12, 944a4c3 |
+| outline | die at most 3,774,700 um² | 2,447.52 x 1,542.24 um, 3,774,663 um² (fixed) | r12, 944a4c3 |
+| core aspect, starting utilization | 1.6:1, 52% | 1.597, 51.9% (54.8% after routing) | r12, 944a4c3 |
+| pin sides | cmd, reg, clocks, resets, scan west; vid east | 238 west, 67 east, every pin in its planned place | r12, 944a4c3 |
+| signal layers | Metal1 to Metal5 | routing check passes with Metal5 as top layer | r12, 944a4c3 |
+| grid layers | Metal5 and TopMetal1, nothing on TopMetal2 | Metal5 straps over the logic and over every SRAM, TopMetal1 straps, nothing on TopMetal2 | r12, 944a4c3 |
+| static IR drop per rail | <= 3% | 0.169% (2.0 mV) at 43.2 mW on the workload, fed at the chip's TopMetal2 crossings (integration notes) | r12, 944a4c3 |
+| DRC and LVS | no marker | DRC (main and extra rules) and LVS pass; no router marker, no antenna violation | r12, 944a4c3 |
+| size | about 31,000 instances (estimate), ten SRAMs | 41,415 standard cells: logic 23,288, scan flops 4,982, clock tree 1,706, timing repair 4,735, hold 46, ties 6,426, diodes 232 | r12, 944a4c3 |
+| long-span rate, drain active | >= 750 permille | 750 | r12, 944a4c3 |
+| long-span rate, drain idle | >= 1000 permille | 1000 | r12, 944a4c3 |
+| bench, coverage, mutants, gate simulation | pass, 90% lines and branches | pass; 100% lines and branches; mutants 100% (30 of 30) and control 95% (19 of 20) | r12, 944a4c3 |
+| hand-off views of the frozen database | LEF, Liberty at three corners, netlist, SPEF, SDC, GDS | built; LEF pins, pin access, SDC views and 50 Liberty arcs a corner (within 0.010 ns) match the block | r12 database, 944a4c3 |
+
+## Late kit update (ECO)
+
+The kit's late release bans `sg13g2_dlygate4sd1_1`, `sg13g2_dlygate4sd2_1`,
+`sg13g2_dlygate4sd3_1`, every drive-1 buffer and inverter and
+`sg13g2_sdfrbpq_1`, and adds 12% to the capacitance of Metal1 to Metal5.
+`make kit-update` builds the updated platform and extraction rules under
+`build/` from the installed kit (nothing of the kit is committed), and
+`make eco` times the frozen database under them, swaps every banned
+instance, repairs with allowed cells and reroutes the touched nets
+(`doc/eco.rst`). `signoff/rfe_eco.toml` signs the ECO database off against
+the same limits, with the updated rules at every corner and a `[frozen]`
+table that holds logic, pins, pin order and outline to the frozen database.
+
+Run r13 is the ECO on r12's database (commit 8b4e2dd, sign-off at 3170809):
+
+| Target | Limit | Frozen under the new capacitance | ECO database | Run |
+|---|---|---|---|---|
+| banned instances | none | 12,216 | 0 | r13 |
+| setup, slow func | slack >= 0 | -0.440 ns (3 endpoints) | +0.454 ns (sign-off: slack passes in both modes at every corner) | r13 |
+| hold, fast | slack >= 0 | +0.033 ns | +0.030 ns; sign-off's slack passes | r13 |
+| slew and capacitance at slow | none over | 5 and 7 over | **1 over**: `_46450_/Y` 310.4 fF against 300 fF (sign-off) | r13 |
+| hold buffers | < 8% of cell area | 0.111% | 0.063% | r13 |
+| insertion, skew at slow | <= 3.0 ns, <= 0.6 ns | 2.856 ns, 0.345 ns | 2.866 ns, 0.339 ns | r13 |
+| port registers at slow | 2.6 to 3.0 ns | 2.661 to 2.786 ns | 2.674 to 2.797 ns | r13 |
+| SRAM clock lead, pair 0, slow | 1.0 to 1.3 ns | 0.952 ns | **0.986 ns** (open, as in the frozen design) | r13 |
+| macros, outline, pins, pin order | unchanged | | all ten macros in place; sign-off's frozen check passes | r13 |
+| equivalence to the frozen netlist | equivalent | | passes | r13 |
+| DRC, LVS, routing, antennas | no marker | | pass | r13 |
+| hand-off views | built and checked | | LEF, Liberty (50 arcs a corner within 0.010 ns), SDC, SPEF, netlist, GDS | r13 |
+
+The ECO database is **not signed off**: `SIGNOFF FAIL rfe_eco` with 28 checks
+passed and electrical failed on the one pin above. The swap stage now also
+buffers every standard-cell driver above 85% of its capacitance limit (commit
+092bea5); run r14 repeats the ECO with it. Release 1.0 has not been made,
+since neither database is signed off without open items.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure.
 
-- Names: the clock-tree hooks of r06 gave nets the names of their buffers, so
-  in r06 the final netlist did not read and gate simulation, equivalence, the
-  RTL match, structure, crossings, parasitics, power and IR drop failed. The
-  hooks now name the nets apart. Run r07 took r06's placement through the
-  mended tree, routing and the final report and passed all of those checks,
-  with setup +0.423 ns; a whole `make signoff` with the change has not been
-  made, and r07 repeated neither DRC nor LVS.
-- Hold: `scan_in[1]` into the first flop of chain 1 misses by 0.031 ns at the
-  fast corner and 0.004 ns at the typical (r07). Hold was repaired with
-  placement parasitics only.
-- Electrical: eight slew and seven capacitance pins over at the slow corner on
-  nets detoured around the bank columns, and the tile SRAM's `A_DOUT[45]` at
-  75.4 fF against the 64 fF that its Liberty means (the kit writes the limit
-  as 6.4e-14 pF; the flow uses run-time copies with 0.064 pF).
-- `runs/signoff.csv` has no recorded row yet.
-- The core grid has no Metal5 straps over the logic: pdngen did not finish in
-  31 minutes with them, so Metal5 is used over the SRAMs only and the logic is
-  fed from Metal1 rails straight to the TopMetal1 straps.
-- The placer gathers the spine's logic (issue, ROP, drain) in the north band
-  rather than between the bank columns, and the upper pair channels carry the
-  most routing.
+- SRAM clock lead of pair 0: 0.946 ns against 1.0 to 1.3 ns at the slow corner
+  with sign-off's extraction. The tree's SRAM delay stages are set on the
+  flow's estimate, which reads pair 0's launch registers 0.07 ns later than
+  extraction. Sign-off's setup and hold pass, so no path is short.
+- Port hold against the neighbours' trees at the fast corner: -0.005 ns on
+  the command inputs and -0.001 ns on the video outputs with extraction; the
+  slow corner and sign-off's own port budgets pass.
+- The spine units (issue, ROP, drain) are placed in the north band rather than
+  between the columns: the placer's region support diverged on this block
+  (run r08), so the write data reaches the pairs over 1.0 to 1.6 mm and the
+  routed repair buffers what the detours take over their limits.
 - The register bridge needs `clk_core` faster than twice `clk_reg` for its
   reset rules (the interface's reset section); this holds in functional
   operation only.
-- Two mutants survive that no port can show: a clock gate's test enable stuck
-  at 1 (power only) and an inverted load condition of a payload register that
-  is already stable (listed in `doc/verification.rst`).
-- The late-kit ECO (finding R8) has not started; the banned-cell count on the
-  final database of r06 is 12,363.
+- One mutant survives that no bench can see in sign-off's flat mutant
+  netlists: `take` inverted in the enable of the bridge's `addr_q`. The
+  bench's bound assertion catches it on the RTL (`doc/verification.rst`).
+- The own clock and port checks of run r12 itself read the flow's estimate, as
+  `mk/signoff.mk` lost their parasitics variable; the figures above come from
+  running them again on r12's database. A whole `make signoff` with the
+  corrected make files has not been run.
 
 ## Using the repository
 
@@ -104,12 +135,15 @@ rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference-model checks, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: reference-model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check (about 8 minutes) |
 | `make cases` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid and global placement |
-| `make signoff` | the whole flow to GDS from a clean build, `signoff run` with every check, then the own checks (about 65 minutes) |
+| `make signoff` | the frozen flow to GDS from a clean build, `signoff run` with every check and the own checks, then the ECO, its sign-off and its own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make own-checks` | the project's own checks on a finished database |
+| `make eco` | the late-kit update and the ECO stages from the frozen database |
+| `make views` | hand-off views of both databases into `build/views/`: GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF at each corner, SDC of each mode; `make views-check` compares them with the block |
+| `make pin-order`, `make pin-order-check` | writes the pin order for the neighbours, and holds it to each database |
 
 `build/` holds every generated file and is never committed.
 
@@ -122,6 +156,7 @@ rumur for the protocol models.
 - `doc/reference_model.rst`, `doc/verification.rst`, `doc/models.rst`,
   `doc/flow.rst`: the reference model and cases, the testbench, the protocol
   models, and the flow with its floorplan and constraints.
+- `doc/eco.rst`: the late kit update and the ECO on the frozen database.
 - `doc/integration.rst`: clocks, port budgets, supplies, test pins, resets and the hand-off views, for the chip.
 - `doc/pin_order.rst`: every signal port by edge and order, with its layer and place, generated by `make pin-order`.
 - `runs/index.rst`: every run that decided something, with its record.
