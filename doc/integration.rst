@@ -9,8 +9,8 @@ provide at the block's boundary and what it may rely on. The ports and their
 behaviour are specified in the chapter Interface, and the place of every
 signal pin in the chapter Pin order.
 
-Figures name the run that produced them (see the run table). Figures that the
-closing run will give are marked "(closing run)".
+Figures name the run that produced them (see the run table): r12 is the
+closing run of the frozen database and r13 the ECO.
 
 Clocks
 ------
@@ -52,26 +52,29 @@ between those points comes out of the link margins.
      - Measured
    * - port register arrival from the ``clk_core`` pin, slow corner
      - 2.6 to 3.0 ns
-     - 2.813 to 2.896 ns (r06)
+     - 2.610 to 2.722 ns (r12); 2.674 to 2.797 ns on the ECO database (r13)
    * - insertion delay of every ``clk_core`` sink
      - at most 3.0 ns at every corner
-     - 2.937 ns slow, 2.002 ns typical, 1.472 ns fast (r06)
+     - 2.783 ns slow, 1.778 ns typical, 1.214 ns fast (r12); 2.866 ns slow
+       on the ECO database (r13)
    * - register skew
      - at most 0.6 ns
-     - 0.249 ns at the slow corner (r06)
+     - 0.319 ns at the slow corner (r12)
    * - video hold against the neighbours' 3.0 ns trees, no chip skew
      - slack at least 0
-     - +0.371 ns slow, +0.145 ns fast (r06)
-   * - earliest and latest ``clk_core`` clock pin in the timing models
-     -
-     - (closing run)
+     - +0.154 ns slow, -0.001 ns fast (r12, open)
+   * - command input hold against the neighbours' trees, no chip skew
+     - slack at least 0
+     - +0.174 ns slow, -0.005 ns fast (r12, open)
 
-The r06 clock figures were taken with placement parasitics. The fast-corner
-video hold margin is the skew that the chip may leave between the block's
-``clk_core`` pin and the formatter's clock root in the direction that makes
-the formatter late. The insertion delay of the block's ``clk_reg`` tree is
-(closing run). The register port's 20 ns budgets leave any usual chip skew on
-``clk_reg`` without effect.
+These figures were read on the final databases with sign-off's extracted
+parasitics. At the fast corner the block's port registers are 1 to 5 ps early
+against the neighbours' trees scaled from 3.0 ns, so the chip must not let the
+formatter's or the interpreter's clock root lag the block's ``clk_core`` pin
+at that corner until the block's tree is corrected. The mean arrival of the
+block's ``clk_reg`` registers is 0.458 ns at slow, 0.290 ns at typical and
+0.196 ns at fast (r12). The register port's 20 ns budgets leave any usual chip
+skew on ``clk_reg`` without effect.
 
 Port budgets
 ------------
@@ -160,8 +163,8 @@ alternate 50 um apart.
 The places are those of the database of run r07; the LEF abstract of each
 database gives them exactly. The SRAM supplies (``VDD!``, ``VDDARRAY!``) are
 joined to ``VDD`` and ``VSS!`` to ``VSS`` inside the block, so the block has
-one supply domain. It drew 43.1 mW on the sustained workload at the typical
-corner (r07); the closing figure is (closing run).
+one supply domain. It drew 43.2 mW on the sustained workload at the typical
+corner (r12).
 
 Chip grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -177,8 +180,8 @@ chip's supply pads to every cell. The drops of the two levels add, so the
 limit is shared: the block takes 1% (12 mV at 1.2 V) from its feed points to
 its cells, and the chip takes 2% (24 mV) from its pads to the feed points.
 Fed at every point of its TopMetal1 straps the block dropped 0.169% (2.0 mV)
-on the workload (r07). The drop with the feed points above as its only sources
-is (closing run).
+on the workload (r07). With the feed points above as its only sources it
+dropped 0.169% (2.0 mV) on VDD and less on VSS (r12), well inside its 1%.
 
 TopMetal2 over the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,5 +384,7 @@ insertion arcs of each model against the block with its extracted parasitics
 at the same corner. Those must agree within 0.020 ns. The output arcs lump the block's net
 from its port buffer to the pin into a capacitance and leave out its
 resistance times the chip's load, which is why the check allows more than
-rounding. The arc figures of the closing databases are (closing run).
+rounding. On the closing databases the largest difference was 0.010 ns at
+slow, 0.009 ns at typical and 0.008 ns at fast for the frozen database (r12),
+and 0.010, 0.009 and 0.009 ns for the ECO database (r13).
 ``make pin-order-check`` holds the chapter Pin order to each database's pins.
