@@ -119,8 +119,9 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_*"] -filter "
     }
 }
 
-# Other drivers are held 15% below their capacitance limit at the slow corner for the same reason: the
-# first ECO on run r12's database left one write-data net (_46450_/Y) 3% over after rerouting.
+# Other data drivers are held 15% below their 0.3 pF limit at the slow corner for the same reason: the
+# first ECO on run r12's database left one write-data net (_46450_/Y) 3% over after rerouting. A flat
+# limit on the clock tree buffered its trunks and put 4.4 ns of insertion into the next trial.
 set_max_capacitance 0.255 [current_design]
 with_output_to_variable near_limit {
     report_check_types -max_capacitance -violators
@@ -129,9 +130,17 @@ set_max_capacitance 1.0 [current_design]
 foreach line [split $near_limit "\n"] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
         set pin [get_pins $name]
-        if {[get_property $pin direction] eq "output" && ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend over [get_full_name [get_nets -of_objects $pin]]
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[get_property $pin direction] ne "output" || [string match RM_* $master]} {
+            continue
         }
+        # the clock tree, its gates and the strong drivers, whose own limits lie above 0.3 pF, keep their nets
+        if {[regexp {^(clkbuf_|clkload|clock_|sram_clock_|port_leaf_delay)} [get_full_name $cell]]
+            || [regexp {^sg13g2_(slgcp|lgcp|buf_8|buf_16|inv_8|inv_16)} $master]} {
+            continue
+        }
+        lappend over [get_full_name [get_nets -of_objects $pin]]
     }
 }
 
