@@ -144,3 +144,13 @@ Runs
      - 0
      - not read
      - r13_eco.rst
+   * - r14
+     - 092bea5
+     - late-kit ECO on r12's database (stopped before sign-off)
+     - +0.130
+     - 0.000
+     - -0.425 (slow, clock tree broken)
+     - 0
+     - not run
+     - not read
+     - r14_eco.rst

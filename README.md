@@ -94,9 +94,13 @@ Run r13 is the ECO on r12's database (commit 8b4e2dd, sign-off at 3170809):
 | hand-off views | built and checked | | LEF, Liberty (50 arcs a corner within 0.010 ns), SDC, SPEF, netlist, GDS | r13 |
 
 The ECO database is **not signed off**: `SIGNOFF FAIL rfe_eco` with 28 checks
-passed and electrical failed on the one pin above. The swap stage now also
-buffers every standard-cell driver above 85% of its capacitance limit (commit
-092bea5); run r14 repeats the ECO with it. Release 1.0 has not been made,
+passed and electrical failed on the one pin above. Run r14 held every driver
+below 85% of 0.3 pF in the swap stage, but its design-wide limit also
+buffered the clock tree's trunks (insertion 4.4 ns, hold -0.425 ns) and was
+stopped before sign-off. The swap stage at the head of this repository
+(commit 6ac7602) leaves the clock tree, its gates and the strong drivers
+alone; run r15 repeats the ECO with it and had not finished when this was
+written, so its figures are not given here. Release 1.0 has not been made,
 since neither database is signed off without open items.
 
 ## Open items
@@ -123,7 +127,10 @@ Every miss stands in `signoff/pending` with its figure.
 - The own clock and port checks of run r12 itself read the flow's estimate, as
   `mk/signoff.mk` lost their parasitics variable; the figures above come from
   running them again on r12's database. A whole `make signoff` with the
-  corrected make files has not been run.
+  corrected make files, which also chains the ECO, has not been run: the ECO
+  and its sign-off were run by hand on r12's database (r13 to r15).
+- ECO database: one write-data net 10 fF over its capacitance limit at slow
+  (r13), and the SRAM lead of pair 0 at 0.986 ns.
 
 ## Using the repository
 
@@ -139,7 +146,7 @@ rumur for the protocol models.
 | `make cases` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid and global placement |
-| `make signoff` | the frozen flow to GDS from a clean build, `signoff run` with every check and the own checks, then the ECO, its sign-off and its own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the frozen flow to GDS from a clean build, `signoff run` with every check and the own checks (about 80 minutes on eight threads), then the ECO, its sign-off and its own checks (about 80 minutes more); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make own-checks` | the project's own checks on a finished database |
 | `make eco` | the late-kit update and the ECO stages from the frozen database |
 | `make views` | hand-off views of both databases into `build/views/`: GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF at each corner, SDC of each mode; `make views-check` compares them with the block |
