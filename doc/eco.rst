@@ -303,3 +303,17 @@ electrical: one SRAM data output (``u_halftone.u_mask_sram.u_macro/A_DOUT[19]``)
 carried 64.56 fF at slow against 64 fF after its neighbours were rerouted,
 which the own timing did not report. The SRAM output rule of the swap stage
 followed from it.
+
+On the frozen database
+----------------------
+
+Run r13 ran the ECO on the closing frozen database (run r12): 12,216 banned
+instances to none, slow setup from -0.440 ns under the new capacitance to
++0.454 ns, hold +0.030 ns at fast, three hold buffers, all ten macros in their
+frozen places. Its sign-off passed every check but electrical, where one
+write-data net (``_46450_/Y``, an ``sg13g2_nor2_2``) carried 310.4 fF at slow
+against 300 fF after rerouting. The swap stage therefore also buffers every
+data driver above 85% of its 0.3 pF limit, and leaves the clock tree, its
+gates and the strong buffers and inverters alone: run r14 applied the limit
+to the clock trunks too and broke the tree (4.4 ns of insertion). The run
+records give the figures.
