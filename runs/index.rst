@@ -154,3 +154,13 @@ Runs
      - not run
      - not read
      - r14_eco.rst
+   * - r15
+     - 6ac7602
+     - late-kit ECO on r12's database and its sign-off
+     - +0.484
+     - 0.000
+     - +0.031 (fast)
+     - 0
+     - see r15_eco.rst
+     - not read
+     - r15_eco.rst

@@ -93,15 +93,18 @@ Run r13 is the ECO on r12's database (commit 8b4e2dd, sign-off at 3170809):
 | DRC, LVS, routing, antennas | no marker | | pass | r13 |
 | hand-off views | built and checked | | LEF, Liberty (50 arcs a corner within 0.010 ns), SDC, SPEF, netlist, GDS | r13 |
 
-The ECO database is **not signed off**: `SIGNOFF FAIL rfe_eco` with 28 checks
-passed and electrical failed on the one pin above. Run r14 held every driver
-below 85% of 0.3 pF in the swap stage, but its design-wide limit also
-buffered the clock tree's trunks (insertion 4.4 ns, hold -0.425 ns) and was
-stopped before sign-off. The swap stage at the head of this repository
-(commit 6ac7602) leaves the clock tree, its gates and the strong drivers
-alone; run r15 repeats the ECO with it and had not finished when this was
-written, so its figures are not given here. Release 1.0 has not been made,
-since neither database is signed off without open items.
+The ECO database is **not signed off**. In r13 sign-off failed only on
+electrical, at the one write-data pin above. Run r14 held every driver below
+85% of 0.3 pF in the swap stage, but its design-wide limit also buffered the
+clock tree's trunks (insertion 4.4 ns, hold -0.425 ns) and was stopped before
+sign-off. Run r15 (commit 6ac7602) left the clock tree alone and buffered 114
+data nets: the write-data pin passed, but one mask SRAM data output
+(`A_DOUT[17]`) ended at 65.38 fF against 64 fF at slow after rerouting, so
+electrical failed again on that pin; setup +0.484 ns, hold +0.031 ns, clock
+insertion 2.871 ns and skew 0.346 ns, port registers 2.680 to 2.804 ns, no
+banned instance, and every other sign-off check run so far passed (r15's
+record gives the list). Release 1.0 has not been made, since neither database
+is signed off without open items.
 
 ## Open items
 
@@ -129,8 +132,8 @@ Every miss stands in `signoff/pending` with its figure.
   running them again on r12's database. A whole `make signoff` with the
   corrected make files, which also chains the ECO, has not been run: the ECO
   and its sign-off were run by hand on r12's database (r13 to r15).
-- ECO database: one write-data net 10 fF over its capacitance limit at slow
-  (r13), and the SRAM lead of pair 0 at 0.986 ns.
+- ECO database: one mask SRAM data output 1.38 fF over its 64 fF limit at
+  slow after rerouting (r15), and the SRAM lead of pair 0 at 0.970 ns.
 
 ## Using the repository
 
