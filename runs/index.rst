@@ -161,6 +161,6 @@ Runs
      - 0.000
      - +0.031 (fast)
      - 0
-     - see r15_eco.rst
+     - 0
      - not read
      - r15_eco.rst

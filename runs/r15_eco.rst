@@ -49,6 +49,10 @@ gained capacitance from its rerouted neighbours and ended 1.38 fF over its
 64 fF limit at slow. The swap stage buffers SRAM outputs above 80% of the
 limit in its own timing before routing, and this one was below that. The
 next step is to hold the SRAM outputs lower, or to time them on the routed
-ECO database and buffer the ones over, which has not been run. Slack, clocks,
-the frozen check and the other sign-off checks passed; DRC and LVS are in the
-run's log below.
+ECO database and buffer the ones over, which has not been run. The verdict was
+``SIGNOFF FAIL rfe_eco`` with 28 checks passed and electrical failed: slack,
+clocks, the frozen check (logic, pins, pin order, outline), equivalence, DRC,
+LVS, routing, antennas, IR drop, power, gate simulation, bench, coverage and
+mutants passed. ``make eco-macros`` and ``make eco-layout`` passed (all ten
+macros in place, hold buffers 0.063% of cell area) and no banned instance is
+left; ``make eco-clock`` fails on the SRAM lead of pair 0 above.

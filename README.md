@@ -102,8 +102,8 @@ data nets: the write-data pin passed, but one mask SRAM data output
 (`A_DOUT[17]`) ended at 65.38 fF against 64 fF at slow after rerouting, so
 electrical failed again on that pin; setup +0.484 ns, hold +0.031 ns, clock
 insertion 2.871 ns and skew 0.346 ns, port registers 2.680 to 2.804 ns, no
-banned instance, and every other sign-off check run so far passed (r15's
-record gives the list). Release 1.0 has not been made, since neither database
+banned instance, and the other 28 sign-off checks passed, DRC and LVS among
+them (`SIGNOFF FAIL rfe_eco`, electrical only). Release 1.0 has not been made, since neither database
 is signed off without open items.
 
 ## Open items
