@@ -64,18 +64,29 @@ if {$rfe_mode eq "shift"} {
     set vid_budget 4.3
 }
 
+# Output hold against the neighbours: their trees may reach 3.0 ns at the slow corner, later than this
+# block's register mean, and at the fast corner of run r12 the command and video outputs missed hold
+# against them by up to 0.005 ns on extracted wires. The flow's own mode therefore repairs these
+# outputs' hold against a capture 0.2 ns later than the link budgets count it; sign-off's modes keep
+# the budgets as the interface gives them.
+if {$rfe_mode eq "flow"} {
+    set link_hold_min -0.2
+} else {
+    set link_hold_min 0.0
+}
+
 # command link, west
 set cmd_inputs [get_ports {cmd_valid cmd_data[*]}]
 set_input_delay {*}$core_outside -min 0.0 $cmd_inputs
 set_input_delay {*}$core_outside -max $cmd_budget $cmd_inputs
-set_output_delay {*}$core_outside -min 0.0 [get_ports cmd_ready]
+set_output_delay {*}$core_outside -min $link_hold_min [get_ports cmd_ready]
 set_output_delay {*}$core_outside -max $cmd_budget [get_ports cmd_ready]
 
 # video link, east
 set vid_outputs [get_ports {vid_valid vid_data[*] vid_last}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports vid_ready]
 set_input_delay {*}$core_outside -max $vid_budget [get_ports vid_ready]
-set_output_delay {*}$core_outside -min 0.0 $vid_outputs
+set_output_delay {*}$core_outside -min $link_hold_min $vid_outputs
 set_output_delay {*}$core_outside -max $vid_budget $vid_outputs
 
 # register port, west, on clk_reg

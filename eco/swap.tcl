@@ -110,11 +110,11 @@ foreach line [split $violations "\n"] {
     }
 }
 
-# SRAM data outputs are held 20% below their 64 fF limit: on a routed trial one of them gained 16% from
-# its rerouted neighbours and was found 0.6 fF over by sign-off
+# SRAM data outputs are held 40% below their 64 fF limit: in run r15 the router's rip-up and reroute
+# took the mask SRAM's A_DOUT[17] from 49.2 fF (77%) to 65.4 fF although no edit touched its net
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_*"] -filter "direction==output"] {
     set net [get_nets -of_objects $pin]
-    if {[$net capacitance [sta::cmd_scene] max] > 0.8 * 64e-15} {
+    if {[$net capacitance [sta::cmd_scene] max] > 0.6 * 64e-15} {
         lappend over [get_full_name $net]
     }
 }
