@@ -120,7 +120,7 @@ beside it), and every stage writes to the flow variant ``eco``
    * - ``eco-route``
      - ``eco/route.tcl``
      - global and detailed routing of the touched nets, antennas repaired,
-       fill and supplies
+       an electrical round on the extracted routed wires, fill and supplies
      - ``6_1_fill.odb``
    * - ``eco-finish``
      - the flow's final report and GDS on the updated platform
@@ -147,8 +147,9 @@ Repair sees a net as a Steiner tree, which misses the detours that routing
 takes around the bank columns. ``repair_design`` therefore runs with 30% slew
 and capacitance margin, and a net that is still over its limit on its
 extracted wires gets an ``sg13g2_buf_4`` next to its driver. So does every
-SRAM data output above 80% of its 64 fF limit, because rerouted neighbours
-can add to a net that the ECO does not touch (16% on one of them). Setup is
+SRAM data output above 60% of its 64 fF limit, because the detailed router
+also rips up and reroutes nets that the ECO does not touch: in run r15 the
+mask SRAM's ``A_DOUT[17]`` went from 49.2 fF (77%) to 65.4 fF. Setup is
 repaired to 0.05 ns and hold to 0.05 ns (``ECO_SETUP_MARGIN``,
 ``ECO_HOLD_MARGIN``).
 
@@ -158,7 +159,16 @@ nets and keeps those of the others. The global router routes only nets
 without wires, so in the routing stage it routes the touched nets around the
 kept wires, and the detailed router then routes them in turn. Antennas are
 repaired with diodes and the detailed router is run again, at most five
-times. The router's incremental mode was tried first and served worse: nets
+times. The routed database is then extracted with the updated slow-corner
+rules as sign-off reads them, on a written copy in a session of its own, and
+every net over its slew or capacitance limit, and every SRAM data output above
+95% of 64 fF, gets a strong buffer of its own (``sg13g2_buf_4`` 12 um outside
+an SRAM's pin edge, ``sg13g2_buf_8`` at any other driver). Only the new
+buffers are legalized, the nets whose pins changed are routed again in the
+router's incremental mode within the same session, antennas are repaired
+again, and the database is extracted once more to report what is left. The
+round is skipped when nothing is over. The router's incremental mode across
+sessions was tried first and served worse: nets
 made in an earlier session got no route, and a window opened across the
 edits sent 49 nets of one bank channel on detours of over twice their length.
 

@@ -312,6 +312,14 @@ delays are derated by 5% early and late. Inputs are driven by
 clock tree is built the file is read again with ``::clock_tree_built`` set, so
 that the port delays count from the mean clock arrival at the registers.
 
+In the flow's own mode the minimum output delay of ``cmd_ready`` and the video
+outputs is -0.2 ns, so that the flow repairs their hold against a capture
+0.2 ns later than the link budgets count it. The neighbours' trees may reach
+3.0 ns at the slow corner, later than this block's register mean, and on run
+r12's database these outputs missed hold against them at the fast corner by
+up to 0.005 ns with sign-off's extraction (``scripts/port_timing.tcl``).
+Sign-off's modes keep the budgets of the table below.
+
 .. list-table::
    :header-rows: 1
 
@@ -399,8 +407,13 @@ each north SRAM (``cts_sram_branch.tcl``). Finally four delay stages at the
 root hold back the register tree but not the SRAM branch until its latest
 register is clocked 2.80 to 2.88 ns after the port at the slow corner, port
 registers still under 2.65 ns get one more stage at their leaf, and each SRAM
-group gets stages until it leads its own launch registers by about 1.15 ns at
-the slow corner (``cts_delay.tcl``). Only ``sg13g2_buf_4`` and stronger buffers are
+group gets stages until it leads the middle of its own launch registers'
+window by about 1.24 ns at the slow corner (``cts_delay.tcl``). The middle of
+the 1.0 to 1.3 ns target is 1.15 ns; the tree is built on the placement
+estimate, and on run r12's database sign-off's extraction read the leads 0.02
+to 0.11 ns shorter than that estimate (pair 0 by 0.09 ns at the middle of its
+window, so that its least lead was 0.946 ns), so the estimate aims 0.09 ns
+higher. Only ``sg13g2_buf_4`` and stronger buffers are
 used. The SDC is then read again with ``::clock_tree_built`` set, and setup and
 hold are repaired (``post_cts.tcl``). Run r03 records the figures.
 
