@@ -41,6 +41,11 @@ puts "eco_route: $left nets with antenna violations left after $round rounds of 
 # over its slew or capacitance limit, or an SRAM output above 95% of its 64 fF, gets a strong buffer of
 # its own and is routed again. The extraction runs on a written copy in a session of its own, because
 # extract_parasitics drops the router's min-area patches from the database it extracts.
+# ECO_ROUTE_SRAM_LIMIT (default 0.95) is the SRAM outputs' share of 64 fF; a lower one exercises the round.
+set sram_limit 0.95
+if {[info exists ::env(ECO_ROUTE_SRAM_LIMIT)] && $::env(ECO_ROUTE_SRAM_LIMIT) ne ""} {
+    set sram_limit $::env(ECO_ROUTE_SRAM_LIMIT)
+}
 set platform $::env(ECO_PLATFORM)
 set sram_libs $::env(ECO_SRAM_LIBS)
 define_corners slow
@@ -75,7 +80,7 @@ proc eco_over_limit {} {
     }
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_*"] -filter "direction==output"] {
         set net [get_nets -of_objects $pin]
-        if {$net ne "" && [$net capacitance [sta::cmd_scene] max] > 0.95 * 64e-15} {
+        if {$net ne "" && [$net capacitance [sta::cmd_scene] max] > $::sram_limit * 64e-15} {
             dict set nets [get_full_name $net] sram
         }
     }

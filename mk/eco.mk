@@ -104,6 +104,8 @@ ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 30
 ECO_CAP_MARGIN ?= 30
+# SRAM outputs' share of their 64 fF limit above which the routing stage's electrical round buffers them
+ECO_ROUTE_SRAM_LIMIT ?= 0.95
 eco-swap: $(ECO_SWAP_ODB)
 
 $(ECO_SWAP_ODB): $(ECO_START) $(ECO_OBJECTS)/start_slow.spef $(ECO_OBJECTS)/start_fast.spef eco/swap.tcl
@@ -126,7 +128,7 @@ $(ECO_ROUTE_ODB): $(ECO_SWAP_ODB) eco/route.tcl eco/extract.tcl $(KIT_RULES)
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	ECO_ODB=$(ECO_SWAP_ODB) ECO_REPORTS=$(ECO_REPORTS) ECO_OUT=$@ \
 	  ECO_PLATFORM=$(KIT_PLATFORM) ECO_SRAM_LIBS=$(ECO_SRAM_LIBS) ECO_SDC=$(ECO_SDC) \
-	  ECO_RULES_SLOW=$(KIT_RULES_slow) ECO_ROUTE_SPEF=$(ECO_OBJECTS)/route_slow.spef \
+	  ECO_RULES_SLOW=$(KIT_RULES_slow) ECO_ROUTE_SPEF=$(ECO_OBJECTS)/route_slow.spef ECO_ROUTE_SRAM_LIMIT=$(ECO_ROUTE_SRAM_LIMIT) \
 	  /usr/bin/time -f 'eco_route: %e s, %M kB' $(ECO_OPENROAD) -exit eco/route.tcl > $(ECO_LOGS)/eco_2_route.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/eco_2_route.log; exit 1; }
 	@grep '^eco_route: ' $(ECO_LOGS)/eco_2_route.log
