@@ -313,12 +313,15 @@ clock tree is built the file is read again with ``::clock_tree_built`` set, so
 that the port delays count from the mean clock arrival at the registers.
 
 In the flow's own mode the minimum output delay of ``cmd_ready`` and the video
-outputs is -0.2 ns, so that the flow repairs their hold against a capture
-0.2 ns later than the link budgets count it. The neighbours' trees may reach
+outputs is -0.3 ns, so that the flow repairs their hold against a capture
+0.3 ns later than the link budgets count it. The neighbours' trees may reach
 3.0 ns at the slow corner, later than this block's register mean, and on run
 r12's database these outputs missed hold against them at the fast corner by
-up to 0.005 ns with sign-off's extraction (``scripts/port_timing.tcl``).
-Sign-off's modes keep the budgets of the table below.
+up to 0.005 ns with sign-off's extraction (``scripts/port_timing.tcl``). In
+run r16 a margin of 0.2 ns left ``cmd_ready`` 0.007 ns short: the
+neighbours' tree stood 0.211 ns after the early (derated) arrival of the
+register that the budgets count from. Sign-off's modes keep the budgets of
+the table below.
 
 .. list-table::
    :header-rows: 1
