@@ -34,149 +34,8 @@ for {set round 0} {$round < 5 && $left > 0} {incr round} {
 }
 check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
 puts "eco_route: $left nets with antenna violations left after $round rounds of repair"
-
-# Electrical check on the routed wires. The detailed router also rips up and reroutes nets that no
-# edit touched (run r15: the mask SRAM's A_DOUT[17] went from 49.2 fF to 65.4 fF after routing), so the
-# routed database is extracted with the updated slow-corner rules, as sign-off reads them, and each net
-# over its slew or capacitance limit, or an SRAM output above 95% of its 64 fF, gets a strong buffer of
-# its own and is routed again. The extraction runs on a written copy in a session of its own, because
-# extract_parasitics drops the router's min-area patches from the database it extracts.
-# ECO_ROUTE_SRAM_LIMIT (default 0.95) is the SRAM outputs' share of 64 fF; a lower one exercises the round.
-set sram_limit 0.95
-if {[info exists ::env(ECO_ROUTE_SRAM_LIMIT)] && $::env(ECO_ROUTE_SRAM_LIMIT) ne ""} {
-    set sram_limit $::env(ECO_ROUTE_SRAM_LIMIT)
-}
-set platform $::env(ECO_PLATFORM)
-set sram_libs $::env(ECO_SRAM_LIBS)
-define_corners slow
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach size {512x64 256x64 64x64} {
-    read_liberty -corner slow $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source $platform/setRC.tcl
-
-proc eco_extract {} {
-    set copy [file dirname $::env(ECO_OUT)]/eco_route_extract.odb
-    write_db $copy
-    exec env ECO_ODB=$copy ECO_RULES=$::env(ECO_RULES_SLOW) ECO_SPEF=$::env(ECO_ROUTE_SPEF) \
-        openroad -no_init -no_splash -threads 4 -exit eco/extract.tcl >@ stdout 2>@ stderr
-    file delete $copy
-    read_spef -corner slow $::env(ECO_ROUTE_SPEF)
-}
-
-# nets over their limits on the extracted wires, with their driver pins
-proc eco_over_limit {} {
-    with_output_to_variable report {
-        report_check_types -max_slew -max_capacitance -violators
-    }
-    set nets [dict create]
-    foreach line [split $report "\n"] {
-        if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-            set net [get_nets -of_objects [get_pins $name]]
-            dict set nets [get_full_name $net] over
-        }
-    }
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_*"] -filter "direction==output"] {
-        set net [get_nets -of_objects $pin]
-        if {$net ne "" && [$net capacitance [sta::cmd_scene] max] > $::sram_limit * 64e-15} {
-            dict set nets [get_full_name $net] sram
-        }
-    }
-    return $nets
-}
-
-proc eco_net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set signature {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend signature [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
-        }
-        dict set pins [$net getName] [lsort $signature]
-    }
-    return $pins
-}
-
-eco_extract
-set over [eco_over_limit]
-puts "eco_route: [dict size $over] nets over their slew or capacitance limit or SRAM outputs near it, on the routed wires"
-if {[dict size $over]} {
-    set pins_before [eco_net_pins]
-    set old_insts [dict create]
-    foreach inst [$block getInsts] {
-        dict set old_insts [$inst getName] 1
-    }
-    global_route -start_incremental
-    set count 0
-    dict for {name kind} $over {
-        set net [get_nets $name]
-        set driver_pin [get_pins -of_objects $net -filter "direction==output"]
-        if {[llength $driver_pin] != 1} {
-            puts "eco_route: net $name has no single driver, left to sign-off"
-            continue
-        }
-        set driver [sta::sta_to_db_pin $driver_pin]
-        set inst [$driver getInst]
-        set box [$driver getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / 1000}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / 1000}]
-        if {[[$inst getMaster] isBlock]} {
-            # SRAM pins lie on the macro's edge: the buffer goes 12 um outside it
-            set macro [$inst getBBox]
-            set y [expr {$y < ([$macro yMin] + [$macro yMax]) / 2000.0 ? [$macro yMin] / 1000.0 - 12.0 : [$macro yMax] / 1000.0 + 12.0}]
-            set cell sg13g2_buf_4
-        } else {
-            set cell sg13g2_buf_8
-        }
-        insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
-            -buffer_name eco_route_buffer_$count -net_name eco_route_net_$count
-        puts "eco_route: $kind net $name buffered by $cell at ([format %.1f $x], [format %.1f $y])"
-        incr count
-    }
-    # only the new buffers move in legalization
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    set rerouted 0
-    dict for {name signature} [eco_net_pins] {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $signature} {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr rerouted
-        }
-    }
-    puts "eco_route: $count buffers added, $rerouted nets routed again"
-    global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/eco_congestion_electrical.rpt
-    detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc_electrical.rpt -droute_end_iter 64 -verbose 1
-    set left [check_antennas]
-    for {set round 0} {$round < 5 && $left > 0} {incr round} {
-        repair_antennas -iterations 1 -ratio_margin 30
-        detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc_electrical_antenna$round.rpt -droute_end_iter 64 -verbose 1
-        set left [check_antennas]
-    }
-    check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
-    puts "eco_route: $left nets with antenna violations left after the electrical round"
-    eco_extract
-    set over [eco_over_limit]
-    puts "eco_route: [dict size $over] nets over their limit or SRAM outputs near it after the electrical round: [dict keys $over]"
-}
+# the electrical and SRAM clock lead round on the routed wires
+source [file join [file dirname [info script]] route_round.tcl]
 
 # fill and supplies
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

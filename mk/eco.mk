@@ -124,7 +124,7 @@ $(ECO_SWAP_ODB): $(ECO_START) $(ECO_OBJECTS)/start_slow.spef $(ECO_OBJECTS)/star
 ECO_ROUTE_ODB = $(ECO_RESULTS)/6_1_fill.odb
 eco-route: $(ECO_ROUTE_ODB)
 
-$(ECO_ROUTE_ODB): $(ECO_SWAP_ODB) eco/route.tcl eco/extract.tcl $(KIT_RULES)
+$(ECO_ROUTE_ODB): $(ECO_SWAP_ODB) eco/route.tcl eco/route_round.tcl eco/extract.tcl $(KIT_RULES)
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	ECO_ODB=$(ECO_SWAP_ODB) ECO_REPORTS=$(ECO_REPORTS) ECO_OUT=$@ \
 	  ECO_PLATFORM=$(KIT_PLATFORM) ECO_SRAM_LIBS=$(ECO_SRAM_LIBS) ECO_SDC=$(ECO_SDC) \
