@@ -166,8 +166,25 @@ every net over its slew or capacitance limit, and every SRAM data output above
 an SRAM's pin edge, ``sg13g2_buf_8`` at any other driver). Only the new
 buffers are legalized, the nets whose pins changed are routed again in the
 router's incremental mode within the same session, antennas are repaired
-again, and the database is extracted once more to report what is left. The
-round is skipped when nothing is over. The router's incremental mode across
+again, and the database is extracted once more to report what is left.
+
+The same round (``eco/route_round.tcl``) restores the SRAM clock lead. Under
+the late kit the leads rise after routing: the new capacitance and the
+rerouted clock leaves of the swapped scan flops slow the register tree more
+than the SRAM branch, and in run r16 pairs 0 and 3 ended at 1.301 and
+1.318 ns against the 1.0 to 1.3 ns target, while the swap stage, on the start
+database's wires, still read pair 3 at 1.226 ns. The round reads each pair's
+lead as the clock figures read it (slow corner, extracted wires, no
+on-chip-variation derates). A pair within 0.03 ns of the upper end gets an
+``sg13g2_buf_4`` stage ahead of its two SRAM clock pins (about 0.135 ns);
+where that would leave the lead less inside the target than before, the
+stage is taken out again and the drive of one of the two stages ahead of the
+SRAM clock pins is changed among ``sg13g2_buf_4``, ``_8`` and ``_16``
+instead, if that helps. On r16's ECO database the round took the pairs from
+1.118-1.301, 1.216-1.292, 1.222-1.293 and 1.227-1.318 ns to 1.090-1.273,
+1.083-1.158, 1.086-1.158 and 1.090-1.181 ns after rerouting (three stages and
+one resized stage, nine nets routed again). The round is skipped when nothing
+is over and no lead is near its limit. The router's incremental mode across
 sessions was tried first and served worse: nets
 made in an earlier session got no route, and a window opened across the
 edits sent 49 nets of one bank channel on detours of over twice their length.
