@@ -411,14 +411,16 @@ root hold back the register tree but not the SRAM branch until its latest
 register is clocked 2.80 to 2.88 ns after the port at the slow corner, port
 registers still under 2.65 ns get one more stage at their leaf, and each SRAM
 group gets stages until it leads the middle of its own launch registers'
-window by about 1.19 ns at the slow corner on the placement estimate
-(``cts_delay.tcl``). The 1.0 to 1.3 ns target must hold on the frozen database
-with sign-off's extraction and on the ECO database under the late kit. With an
-aim of 1.15 ns (run r12) extraction read pair 0's least lead at 0.946 ns. With
-1.24 ns (run r16) the frozen leads were 1.082 to 1.255 ns, and the late kit's
-capacitance and the ECO's larger scan flops raised them by 0.04 to 0.11 ns, to
-1.118 to 1.318 ns. Over both databases the pairs spanned 1.082 to 1.318 ns;
-1.19 ns leaves about 0.03 ns at each end on those figures. Only ``sg13g2_buf_4`` and stronger buffers are
+window by about 1.24 ns at the slow corner on the placement estimate
+(``cts_delay.tcl``). The middle of the 1.0 to 1.3 ns target is 1.15 ns; with
+that aim (run r12) sign-off's extraction read the leads 0.02 to 0.11 ns
+shorter than the estimate, and pair 0's least lead at 0.946 ns. With 1.24 ns
+the frozen leads were 1.082 to 1.255 ns (run r16) and 1.127 to 1.290 ns (run
+r17). Under the late kit the ECO raises them by 0.04 to 0.11 ns after its
+routing, and the ECO's routing stage brings them back (``doc/eco.rst``). An
+aim of 1.19 ns (run r18), tried before the ECO had that step, brought pair 0
+within 0.017 ns of the lower end on the frozen database, so the aim stays at
+1.24 ns. Only ``sg13g2_buf_4`` and stronger buffers are
 used. The SDC is then read again with ``::clock_tree_built`` set, and setup and
 hold are repaired (``post_cts.tcl``). Run r03 records the figures.
 
