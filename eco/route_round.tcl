@@ -118,84 +118,125 @@ proc odb_driver {net} {
     return ""
 }
 
-# One stage a pair, taken out again unless it leaves the lead further inside the target. A whole
-# stage moves the lead by about 0.135 ns; where that overshoots, the drive of one of the two stages
-# ahead of the SRAM clock pins is changed instead, if that leaves the lead further inside.
-set ::eco_round_resized {}
-proc lead_stages {pairs} {
+# A stage ahead of the pair's SRAM clock pins, inserted on the pair's SRAM clock net
+proc sram_clock_net {pair} {
+    return [get_nets -of_objects [get_pins "u_band.g_bank\\\[[expr {2 * $pair}]\\\].u_sram.u_macro/A_CLK"]]
+}
+proc insert_stage {pair} {
+    set net [sram_clock_net $pair]
+    set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction==output"]]
+    lassign [$driver getAvgXY] found x y
+    set name eco_sram_clock_delay_$pair
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $name -net_name ${name}_net
+    return $name
+}
+
+# The lead edits are tried outside the global router's incremental window, since a net made and
+# destroyed inside it crashed the router at the window's end (signal 11, run r17's ECO), and only
+# the chosen ones are made again inside it. Per pair: a whole stage moves the lead by about 0.135
+# ns, and is chosen if it leaves the lead further inside the target; where it overshoots, the drive
+# of one of the two stages ahead of the SRAM clock pins is tried among sg13g2_buf_4, _8 and _16.
+proc lead_plan {pairs} {
     set block [ord::get_db_block]
-    set added 0
+    set plan {}
     derates 0
     foreach pair $pairs {
         lassign [sram_lead $pair] least most margin
-        set net [get_nets -of_objects [get_pins "u_band.g_bank\\\[[expr {2 * $pair}]\\\].u_sram.u_macro/A_CLK"]]
-        set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction==output"]]
-        lassign [$driver getAvgXY] found x y
-        set name eco_sram_clock_delay_$pair
-        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name $name -net_name ${name}_net
+        set sram_pin [sta::sta_to_db_pin [get_pins "u_band.g_bank\\\[[expr {2 * $pair}]\\\].u_sram.u_macro/A_CLK"]]
+        set original_net [$sram_pin getNet]
+        set original_name [$original_net getName]
+        set name [insert_stage $pair]
         lassign [sram_lead $pair] new_least new_most new_margin
-        if {$new_margin <= $margin} {
-            # the stage now drives the SRAM clock pins; its loads go back to its input net
-            set sram_clock [get_nets -of_objects [get_pins "u_band.g_bank\\\[[expr {2 * $pair}]\\\].u_sram.u_macro/A_CLK"]]
-            set inst [[sta::sta_to_db_pin [get_pins -of_objects $sram_clock -filter "direction==output"]] getInst]
-            if {![string match "${name}*" [$inst getName]]} {
-                error "eco_route: the stage ahead of pair $pair's SRAM clocks was not found"
+        # The trial stage is taken out again. The original net, with its wires, keeps the driver and
+        # the SRAM clock pins; the stage's other net goes.
+        set inst [[sta::sta_to_db_pin [get_pins -of_objects [sram_clock_net $pair] -filter "direction==output"]] getInst]
+        if {![string match "${name}*" [$inst getName]]} {
+            error "eco_route: the trial stage ahead of pair $pair's SRAM clocks was not found"
+        }
+        set keep [$block findNet $original_name]
+        set drop ""
+        foreach term {A X} {
+            if {[[$inst findITerm $term] getNet] ne $keep} {
+                set drop [[$inst findITerm $term] getNet]
             }
-            set in_net [[$inst findITerm A] getNet]
-            set out_net [[$inst findITerm X] getNet]
-            foreach iterm [$out_net getITerms] {
-                if {[$iterm getInst] ne $inst} {
-                    $iterm disconnect
-                    $iterm connect $in_net
-                }
+        }
+        if {$keep eq "NULL" || $drop eq ""} {
+            error "eco_route: the nets of pair $pair's trial stage were not found"
+        }
+        foreach iterm [$drop getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $keep
             }
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $out_net
-            puts [format "eco_route: pair%d a delay stage would give %.3f to %.3f ns, taken out" $pair $new_least $new_most]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $drop
+        if {[[$sram_pin getNet] getName] ne $original_name || [llength [$keep getITerms]] != 3} {
+            error "eco_route: pair $pair's SRAM clock net was not restored after the trial stage"
+        }
+        if {$new_margin > $margin} {
+            lappend plan [list $pair stage]
+            puts [format "eco_route: pair%d a delay stage gives %.3f to %.3f ns, chosen" $pair $new_least $new_most]
+            continue
+        }
+        puts [format "eco_route: pair%d a delay stage would give %.3f to %.3f ns, not chosen" $pair $new_least $new_most]
 
-            # a finer step: another drive for one of the two stages ahead of the SRAM clock pins
-            set stage [odb_driver [[sta::sta_to_db_pin [get_pins "u_band.g_bank\\\[[expr {2 * $pair}]\\\].u_sram.u_macro/A_CLK"]] getNet]]
-            set before ""
-            if {$stage ne ""} {
-                set before [odb_driver [[$stage findITerm A] getNet]]
+        set stage [odb_driver [[sta::sta_to_db_pin [get_pins "u_band.g_bank\\\[[expr {2 * $pair}]\\\].u_sram.u_macro/A_CLK"]] getNet]]
+        set before ""
+        if {$stage ne ""} {
+            set before [odb_driver [[$stage findITerm A] getNet]]
+        }
+        set best_margin $margin
+        set best {}
+        foreach inst [list $stage $before] {
+            if {$inst eq "" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
             }
-            set best_margin $margin
-            set best {}
-            foreach inst [list $stage $before] {
-                if {$inst eq "" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set original [[$inst getMaster] getName]
+            foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+                if {$cell eq $original} {
                     continue
                 }
-                set original [[$inst getMaster] getName]
-                foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-                    if {$cell eq $original} {
-                        continue
-                    }
-                    $inst swapMaster [[ord::get_db] findMaster $cell]
-                    lassign [sram_lead $pair] size_least size_most size_margin
-                    puts [format "eco_route: pair%d %s as %s would give %.3f to %.3f ns" $pair [$inst getName] $cell $size_least $size_most]
-                    if {$size_margin > $best_margin} {
-                        set best_margin $size_margin
-                        set best [list $inst $cell $size_least $size_most]
-                    }
-                }
-                $inst swapMaster [[ord::get_db] findMaster $original]
-            }
-            if {[llength $best]} {
-                lassign $best inst cell size_least size_most
                 $inst swapMaster [[ord::get_db] findMaster $cell]
-                $inst setPlacementStatus PLACED
-                lappend ::eco_round_resized [$inst getName]
-                incr added
-                puts [format "eco_route: pair%d %s resized to %s, lead %.3f to %.3f ns" $pair [$inst getName] $cell $size_least $size_most]
+                lassign [sram_lead $pair] size_least size_most size_margin
+                puts [format "eco_route: pair%d %s as %s would give %.3f to %.3f ns" $pair [$inst getName] $cell $size_least $size_most]
+                if {$size_margin > $best_margin} {
+                    set best_margin $size_margin
+                    set best [list $pair resize [$inst getName] $cell]
+                }
             }
-        } else {
-            incr added
-            puts [format "eco_route: pair%d delay stage ahead of the SRAM clocks, lead %.3f to %.3f ns" $pair $new_least $new_most]
+            $inst swapMaster [[ord::get_db] findMaster $original]
+        }
+        if {[llength $best]} {
+            lappend plan $best
+            puts "eco_route: pair$pair [lindex $best 2] as [lindex $best 3] chosen"
         }
     }
     derates 1
-    return $added
+    return $plan
+}
+
+# the chosen lead edits, inside the incremental window
+set ::eco_round_resized {}
+proc lead_apply {plan} {
+    set block [ord::get_db_block]
+    derates 0
+    foreach edit $plan {
+        lassign $edit pair kind name cell
+        if {$kind eq "stage"} {
+            insert_stage $pair
+        } else {
+            set inst [$block findInst $name]
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            $inst setPlacementStatus PLACED
+            lappend ::eco_round_resized $name
+        }
+        lassign [sram_lead $pair] least most margin
+        puts [format "eco_route: pair%d %s made, lead %.3f to %.3f ns" $pair $kind $least $most]
+    }
+    derates 1
+    return [llength $plan]
 }
 
 proc eco_net_pins {} {
@@ -221,14 +262,15 @@ set over [eco_over_limit]
 puts "eco_route: [dict size $over] nets over their slew or capacitance limit or SRAM outputs near it, on the routed wires"
 set pairs [lead_pairs]
 puts "eco_route: [llength $pairs] pairs with their SRAM lead within 0.03 ns of 1.3 ns or over: $pairs"
-if {[dict size $over] || [llength $pairs]} {
+set plan [lead_plan $pairs]
+if {[dict size $over] || [llength $plan]} {
     set pins_before [eco_net_pins]
     set old_insts [dict create]
     foreach inst [$block getInsts] {
         dict set old_insts [$inst getName] 1
     }
     global_route -start_incremental
-    set stages [lead_stages $pairs]
+    set stages [lead_apply $plan]
     set count 0
     dict for {name kind} $over {
         set net [get_nets $name]
