@@ -80,7 +80,9 @@ column names what has been run here since.
        (17.28 um against 16.80 um), so legalization moved the 12,216 swapped
        cells by 0.7 um on average and 49 um at most; the ban cost three hold
        buffers of ``sg13g2_buf_2``, and the 46 delay gates became
-       ``sg13g2_buf_2``
+       ``sg13g2_buf_2``. Run r17's ECO: 12,263 swapped cells (4,979 scan
+       flops, 108 delay gates) moved 0.7 um on average and 41.6 um at most,
+       and the ban cost three hold buffers
    * - R9
      - With a 0.8 ns SRAM clock lead and a write-data register 0.3 ns early,
        data-in hold at the SRAM fails by 0.32 ns at the slow corner.

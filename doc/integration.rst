@@ -9,8 +9,8 @@ provide at the block's boundary and what it may rely on. The ports and their
 behaviour are specified in the chapter Interface, and the place of every
 signal pin in the chapter Pin order.
 
-Figures name the run that produced them (see the run table): r12 is the
-closing run of the frozen database and r13 the ECO.
+Figures name the run that produced them (see the run table): r17 is the
+closing run of the frozen database and of the ECO on it.
 
 Clocks
 ------
@@ -52,28 +52,30 @@ between those points comes out of the link margins.
      - Measured
    * - port register arrival from the ``clk_core`` pin, slow corner
      - 2.6 to 3.0 ns
-     - 2.610 to 2.722 ns (r12); 2.674 to 2.797 ns on the ECO database (r13)
+     - 2.609 to 2.747 ns (r17); 2.690 to 2.837 ns on the ECO database (r17)
    * - insertion delay of every ``clk_core`` sink
      - at most 3.0 ns at every corner
-     - 2.783 ns slow, 1.778 ns typical, 1.214 ns fast (r12); 2.866 ns slow
-       on the ECO database (r13)
+     - 2.806 ns slow, 1.791 ns typical, 1.231 ns fast (r17); 2.899 ns slow
+       on the ECO database (r17)
    * - register skew
      - at most 0.6 ns
-     - 0.319 ns at the slow corner (r12)
+     - 0.323 ns at the slow corner (r17); 0.352 ns on the ECO database
    * - video hold against the neighbours' 3.0 ns trees, no chip skew
      - slack at least 0
-     - +0.154 ns slow, -0.001 ns fast (r12, open)
+     - +0.748 ns slow, +0.266 ns fast (r17)
    * - command input hold against the neighbours' trees, no chip skew
      - slack at least 0
-     - +0.174 ns slow, -0.005 ns fast (r12, open)
+     - +0.766 ns slow, +0.294 ns fast (r17)
 
 These figures were read on the final databases with sign-off's extracted
-parasitics. At the fast corner the block's port registers are 1 to 5 ps early
-against the neighbours' trees scaled from 3.0 ns, so the chip must not let the
-formatter's or the interpreter's clock root lag the block's ``clk_core`` pin
-at that corner until the block's tree is corrected. The mean arrival of the
-block's ``clk_reg`` registers is 0.458 ns at slow, 0.290 ns at typical and
-0.196 ns at fast (r12). The register port's 20 ns budgets leave any usual chip
+parasitics. The command row covers ``cmd_ready`` too. The flow repairs the
+link outputs' hold against a capture 0.3 ns later than the budgets count it
+(the flow chapter), because in run r12 the outputs were 1 to 5 ps short at
+the fast corner against the neighbours' trees scaled from 3.0 ns; in r17
+they hold by 0.266 ns or more, which the chip may spend on skew between its
+tree roots. The mean arrival of the
+block's ``clk_reg`` registers is 0.464 ns at slow, 0.292 ns at typical and
+0.197 ns at fast (r17). The register port's 20 ns budgets leave any usual chip
 skew on ``clk_reg`` without effect.
 
 Port budgets
@@ -163,8 +165,8 @@ alternate 50 um apart.
 The places are those of the database of run r07; the LEF abstract of each
 database gives them exactly. The SRAM supplies (``VDD!``, ``VDDARRAY!``) are
 joined to ``VDD`` and ``VSS!`` to ``VSS`` inside the block, so the block has
-one supply domain. It drew 43.2 mW on the sustained workload at the typical
-corner (r12).
+one supply domain. It drew 43.1 mW on the sustained workload at the typical
+corner (r17).
 
 Chip grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -181,7 +183,7 @@ limit is shared: the block takes 1% (12 mV at 1.2 V) from its feed points to
 its cells, and the chip takes 2% (24 mV) from its pads to the feed points.
 Fed at every point of its TopMetal1 straps the block dropped 0.169% (2.0 mV)
 on the workload (r07). With the feed points above as its only sources it
-dropped 0.169% (2.0 mV) on VDD and less on VSS (r12), well inside its 1%.
+dropped 0.168% (2.0 mV) on VDD and less on VSS (r17), well inside its 1%.
 
 TopMetal2 over the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,6 +387,6 @@ at the same corner. Those must agree within 0.020 ns. The output arcs lump the b
 from its port buffer to the pin into a capacitance and leave out its
 resistance times the chip's load, which is why the check allows more than
 rounding. On the closing databases the largest difference was 0.010 ns at
-slow, 0.009 ns at typical and 0.008 ns at fast for the frozen database (r12),
-and 0.010, 0.009 and 0.009 ns for the ECO database (r13).
+slow, 0.009 ns at typical and 0.009 ns at fast for the frozen database, and
+the same for the ECO database (both r17).
 ``make pin-order-check`` holds the chapter Pin order to each database's pins.

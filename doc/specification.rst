@@ -328,9 +328,9 @@ the first synthesis to come nearest the planned 31,000 instances, and is 1:
 the count without buffers and ties was 28,283 with one stepper, 33,825 with
 two and 39,282 with three (run record r01).
 
-The 31,000 was an estimate. The routed block has 41,415 standard-cell
-instances and ten SRAMs (run r12), counted as integration counts them, with
-fill left out:
+The 31,000 was an estimate. The routed block has 41,437 standard-cell
+instances and ten SRAMs (run r17, the closing run of the frozen database),
+counted as integration counts them, with fill left out:
 
 .. list-table::
    :header-rows: 1
@@ -342,17 +342,19 @@ fill left out:
    * - scan flops
      - 4,982
    * - clock tree
-     - 1,706
+     - 1,701
    * - timing repair buffers
-     - 4,735
+     - 4,714
    * - hold buffers
-     - 46
+     - 108
    * - tie cells (one for each flop without reset and each constant SRAM pin)
      - 6,426
    * - antenna diodes
-     - 232
+     - 218
 
-The planned size of the block is therefore 41,400 standard-cell instances.
+The hold buffers rose from 46 (run r12) to 108 when the flow began to repair
+the link outputs' hold against the neighbours' later trees. The planned size
+of the block is therefore 41,400 standard-cell instances.
 
 Implementation
 --------------

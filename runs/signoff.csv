@@ -2,16 +2,32 @@ name,figure,value
 rfe,bench_cycles,94513
 rfe,bench_span_rate_idle_permille,1000
 rfe,bench_span_rate_permille,750
-rfe,cell_area_um2,677936
+rfe,cell_area_um2,678531
 rfe,core_area_um2,3.68852e+06
 rfe,die_area_um2,3.77466e+06
-rfe,excepted_endpoints,1596
+rfe,excepted_endpoints,1594
 rfe,exceptions,10
-rfe,hold_slack_ns,0.038561
+rfe,hold_slack_ns,0.042704
 rfe,max_delays_ns,8.68
 rfe,period_ns,8.68
-rfe,power_mw,43.1671
-rfe,setup_slack_ns,0.185252
+rfe,power_mw,43.1063
+rfe,setup_slack_ns,0.567716
 rfe,synth_cells,36582
-rfe,timed_endpoints,22172
-rfe,wire_length_um,2.35374e+06
+rfe,timed_endpoints,22171
+rfe,wire_length_um,2.35431e+06
+rfe_eco,bench_cycles,94513
+rfe_eco,bench_span_rate_idle_permille,1000
+rfe_eco,bench_span_rate_permille,750
+rfe_eco,cell_area_um2,704867
+rfe_eco,core_area_um2,3.68852e+06
+rfe_eco,die_area_um2,3.77466e+06
+rfe_eco,excepted_endpoints,1594
+rfe_eco,exceptions,10
+rfe_eco,hold_slack_ns,0.054821
+rfe_eco,max_delays_ns,8.68
+rfe_eco,period_ns,8.68
+rfe_eco,power_mw,43.8794
+rfe_eco,setup_slack_ns,0.609049
+rfe_eco,synth_cells,36582
+rfe_eco,timed_endpoints,22171
+rfe_eco,wire_length_um,2.40944e+06
