@@ -344,3 +344,19 @@ data driver above 85% of its 0.3 pF limit, and leaves the clock tree, its
 gates and the strong buffers and inverters alone: run r14 applied the limit
 to the clock trunks too and broke the tree (4.4 ns of insertion). The run
 records give the figures.
+
+Run r15 then failed electrical on one mask SRAM output (65.38 fF against
+64 fF) that the router had rerouted although no edit touched it, which led to
+the 60% rule of the swap stage and to the routing stage's round on extracted
+wires. Run r16 showed the SRAM leads rising over 1.3 ns after the ECO's
+routing (pair 3 at 1.318 ns), which led to the round's lead step.
+
+Run r17's ECO is the closing one, on the closing frozen database (run r17,
+commit 4dbeccd) with the ECO stages of commit fe5fe47: 12,263 banned
+instances to none, slow setup from +0.106 ns under the new capacitance to
++0.609 ns, hold +0.055 ns at fast, three hold buffers, 125 nets buffered in
+the swap stage, and in the routing round one stage resized for pair 0, one
+delay stage each for pairs 1 to 3 and one buffer on a net over its limit.
+The SRAM leads ended at 1.066 to 1.260 ns, insertion at 2.899 ns, skew at
+0.352 ns and the port registers at 2.690 to 2.837 ns at slow. Sign-off gave
+``SIGNOFF PASS rfe_eco`` with 29 checks, and every ECO check passed.

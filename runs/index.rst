@@ -164,3 +164,33 @@ Runs
      - 0
      - not read
      - r15_eco.rst
+   * - r16
+     - bf4730c
+     - make signoff (frozen PASS, port hold 7 ps short; ECO lead over)
+     - +0.622
+     - 0.000
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 678,491
+     - r16_signoff.rst
+   * - r17
+     - 4dbeccd (frozen), fe5fe47 (ECO)
+     - make signoff, then make signoff-eco: SIGNOFF PASS rfe and rfe_eco, every own check passes
+     - +0.568 (ECO +0.609)
+     - 0.000
+     - +0.043 (ECO +0.055, fast)
+     - 0
+     - 0
+     - 678,531 (ECO 704,867)
+     - r17_signoff.rst
+   * - r18
+     - e27f6f1
+     - make signoff, frozen part (lead aim 1.19 ns; port register 2 ps early), stopped
+     - +0.573
+     - 0.000
+     - +0.036 (fast)
+     - 0
+     - 0
+     - not read
+     - r18_signoff.rst

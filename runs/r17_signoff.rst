@@ -35,8 +35,58 @@ over 1.3 ns.
 ECO
 ---
 
-The ECO of 4dbeccd, which has no SRAM lead step, was stopped in its routing
-stage. The checkout was then brought to commit 098a7eb, which changes only
-the ECO's routing stage (the lead step in ``eco/route_round.tcl``), and
-``make signoff-eco SIGNOFF_ARGS=--record`` was run on r17's frozen database
-in it; the swap stage, unchanged, was kept.
+The ECO of 4dbeccd, which had no SRAM lead step, was stopped in its routing
+stage. The checkout was brought to 098a7eb (the lead step), whose routing
+round crashed at the end of the global router's incremental window (signal
+11) after a trial stage's net had been made and destroyed inside it. At
+fe5fe47 the trials run outside the window, and ``make signoff-eco
+SIGNOFF_ARGS=--record`` was run again on r17's frozen database in the same
+checkout (the unchanged swap stage was kept), 00:23 to 01:36.
+
+.. code-block:: text
+
+   eco_swap: sg13g2_sdfrbpq_1         -> sg13g2_sdfrbpq_2         4979
+   eco_swap: 125 nets over their slew or capacitance limit, or SRAM outputs near it, buffered at the driver
+   eco_route: pair0 sram_clock_delay20498 as sg13g2_buf_4 chosen
+   eco_route: 4 SRAM clock stages added or resized, 1 buffers added, 10 nets routed again
+   eco_route: pair0 SRAM lead 1.085 to 1.260 ns
+   SIGNOFF PASS rfe_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   ECO check eco-clock: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen under the new capacitance
+     - ECO database
+   * - banned instances
+     - 12,263
+     - 0
+   * - setup, slow func
+     - +0.106 ns (own timing)
+     - +0.609 ns (sign-off)
+   * - hold, fast
+     - +0.039 ns (own timing)
+     - +0.055 ns (sign-off)
+   * - slew and capacitance misses at slow
+     - 7 and 6
+     - none (worst SRAM output 45.07 fF)
+   * - insertion, skew at slow
+     - 2.875 ns, 0.346 ns
+     - 2.899 ns, 0.352 ns
+   * - port registers at slow
+     - 2.659 to 2.806 ns
+     - 2.690 to 2.837 ns
+   * - SRAM leads at slow
+     - 1.134 to 1.301 ns (pair 0 over)
+     - 1.066 to 1.260 ns
+   * - hold buffers
+     -
+     - 0.313% of cell area
+
+All ten macros stayed in place (``make eco-macros``), no banned instance is
+left, and sign-off's frozen, equivalence, DRC and LVS checks passed. After
+the sign-off, ``make views views-check pin-order-check`` built and checked
+the hand-off views of both databases: 50 Liberty arcs a corner within
+0.010 ns, every LEF pin in its planned place and reached, and both SDC views
+timing as the block.
