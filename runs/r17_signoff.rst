@@ -90,3 +90,18 @@ the sign-off, ``make views views-check pin-order-check`` built and checked
 the hand-off views of both databases: 50 Liberty arcs a corner within
 0.010 ns, every LEF pin in its planned place and reached, and both SDC views
 timing as the block.
+
+Release
+-------
+
+With ``signoff/pending`` empty and ``runs/signoff.csv`` recorded from these
+runs, the checkout was brought to commit 1eb6cac (documents, records and the
+path writer only), and both configurations were run with ``--release``,
+01:46 to 02:13:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rfe_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``.ci/run`` on a clean checkout of 1eb6cac passed in about 8 minutes.
