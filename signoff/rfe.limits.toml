@@ -104,3 +104,12 @@ min = 1000
 [[goal]]
 figure = "die_area_um2"
 max = 3774700
+
+# power on the bench's sustained workload run at the typical corner, from release 1.1 on (release 1.0: 51.4 mW frozen, 52.5 mW ECO)
+
+[[goal]]
+figure = "power_mw"
+max = 42
+
+[power]
+workload = "+test=workload +seed=10"
