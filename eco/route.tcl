@@ -2,10 +2,9 @@
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
-# The global router routes only nets without wires, so the touched nets find their way around the kept
-# wires of the others. Its incremental mode did worse here: it gave nets made in an earlier session
-# no route, and when opened across the edits it sent 49 nets of a bank channel on detours of over twice
-# their length.
+# the global router routes only the nets without wires, so the touched nets go around the kept wires
+# of the others. Its incremental mode is kept to edits made in the same session, because it gives nets
+# made in an earlier session no route.
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -1,12 +1,4 @@
-# A round of repair on the routed ECO database, sourced by eco/route.tcl after routing and antennas.
-#
-# Electrical check on the routed wires. The detailed router also rips up and reroutes nets that no
-# edit touched (run r15: the mask SRAM's A_DOUT[17] went from 49.2 fF to 65.4 fF after routing), so the
-# routed database is extracted with the updated slow-corner rules, as sign-off reads them, and each net
-# over its slew or capacitance limit, or an SRAM output above 95% of its 64 fF, gets a strong buffer of
-# its own and is routed again. The extraction runs on a written copy in a session of its own, because
-# extract_parasitics drops the router's min-area patches from the database it extracts.
-# ECO_ROUTE_SRAM_LIMIT (default 0.95) is the SRAM outputs' share of 64 fF; a lower one exercises the round.
+# SRAM output share of 64 fF above which the output is buffered
 set sram_limit 0.95
 if {[info exists ::env(ECO_ROUTE_SRAM_LIMIT)] && $::env(ECO_ROUTE_SRAM_LIMIT) ne ""} {
     set sram_limit $::env(ECO_ROUTE_SRAM_LIMIT)
@@ -22,6 +14,8 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 
+# extraction with the updated slow-corner rules on a written copy in a session of its own, because
+# extract_parasitics drops the router's min-area patches from the database it extracts
 proc eco_extract {} {
     set copy [file dirname $::env(ECO_OUT)]/eco_route_extract.odb
     write_db $copy
@@ -52,13 +46,8 @@ proc eco_over_limit {} {
     return $nets
 }
 
-# SRAM clock lead on the routed wires. The late kit's capacitance and the rerouted clock leaves of the
-# swapped scan flops slow the register tree more than the SRAM branch: in run r16 the ECO raised the
-# pairs' leads by 0.04 to 0.11 ns over the frozen database, and pairs 0 and 3 ended at 1.301 and
-# 1.318 ns against the 1.0 to 1.3 ns target. The lead is read as the clock figures read it (slow
-# corner, extracted wires, no on-chip-variation derates). A pair whose lead lies nearer the target's
-# upper end than 0.03 ns gets an sg13g2_buf_4 stage ahead of its two SRAM clock pins, or a new drive
-# for one of the stages there, kept only if it leaves the lead further inside the target than before.
+# a pair's SRAM clock lead, read as the clock figures read it (slow corner, extracted wires, no
+# on-chip-variation derates)
 proc sram_lead {pair} {
     set banks [list [expr {2 * $pair}] [expr {2 * $pair + 1}]]
     set sram_values {}
@@ -94,7 +83,9 @@ proc derates {on} {
     }
 }
 
-# pairs whose lead lies within 0.03 ns of the target's upper end, or over it
+# pairs whose lead lies within 0.03 ns of the target's upper end, or over it, because the late kit's
+# capacitance and the rerouted clock leaves of the swapped scan flops slow the register tree more than
+# the SRAM branch
 proc lead_pairs {} {
     derates 0
     set pairs {}
@@ -118,7 +109,7 @@ proc odb_driver {net} {
     return ""
 }
 
-# A stage ahead of the pair's SRAM clock pins, inserted on the pair's SRAM clock net
+# a stage ahead of the pair's SRAM clock pins, inserted on the pair's SRAM clock net
 proc sram_clock_net {pair} {
     return [get_nets -of_objects [get_pins "u_band.g_bank\\\[[expr {2 * $pair}]\\\].u_sram.u_macro/A_CLK"]]
 }
@@ -132,11 +123,10 @@ proc insert_stage {pair} {
     return $name
 }
 
-# The lead edits are tried outside the global router's incremental window, since a net made and
-# destroyed inside it crashed the router at the window's end (signal 11, run r17's ECO), and only
-# the chosen ones are made again inside it. Per pair: a whole stage moves the lead by about 0.135
-# ns, and is chosen if it leaves the lead further inside the target; where it overshoots, the drive
-# of one of the two stages ahead of the SRAM clock pins is tried among sg13g2_buf_4, _8 and _16.
+# lead edits are tried outside the global router's incremental window and only the chosen ones are
+# made inside it, because a net made and destroyed inside the window crashes the router at its end.
+# A stage moves the lead by about 0.135 ns, so where it overshoots a new drive for one of the two
+# stages ahead of the SRAM clock pins is tried instead.
 proc lead_plan {pairs} {
     set block [ord::get_db_block]
     set plan {}
@@ -148,8 +138,8 @@ proc lead_plan {pairs} {
         set original_name [$original_net getName]
         set name [insert_stage $pair]
         lassign [sram_lead $pair] new_least new_most new_margin
-        # The trial stage is taken out again. The original net, with its wires, keeps the driver and
-        # the SRAM clock pins; the stage's other net goes.
+        # the trial stage is taken out again, and the original net keeps its wires, the driver and the
+        # SRAM clock pins
         set inst [[sta::sta_to_db_pin [get_pins -of_objects [sram_clock_net $pair] -filter "direction==output"]] getInst]
         if {![string match "${name}*" [$inst getName]]} {
             error "eco_route: the trial stage ahead of pair $pair's SRAM clocks was not found"
@@ -255,6 +245,8 @@ proc eco_net_pins {} {
     return $pins
 }
 
+# the detailed router also reroutes nets that no edit touched, so every net is checked on its
+# extracted wires
 eco_extract
 # nets that the round changes get placement estimates; the others keep their extracted parasitics
 est::set_parasitics_src placement

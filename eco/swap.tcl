@@ -1,4 +1,4 @@
-# banned cells out, timing repaired with allowed cells, on the routed frozen database
+# both corners on the start database's extracted wires
 set platform $::env(ECO_PLATFORM)
 set sram_libs $::env(ECO_SRAM_LIBS)
 read_db $::env(ECO_ODB)
@@ -46,7 +46,7 @@ foreach net [$block getNets] {
 remove_fillers
 
 # allowed sizes in place of the banned ones
-# The delay gates become buffers of drive 2, and hold repair below adds the delay that they gave.
+# the delay gates become buffers of drive 2, and hold repair below adds the delay that they gave
 set sizes {
     sg13g2_buf_1 sg13g2_buf_2
     sg13g2_inv_1 sg13g2_inv_2
@@ -98,8 +98,8 @@ report_worst_slack -min -digits 3
 # repair with allowed cells; hold buffers go in front of the capture pins
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
-# Repair judges a net by its Steiner tree, which misses the detours that routing takes around the bank
-# columns, so a net still over its limit on the extracted wires gets a buffer next to its driver.
+# repair judges a net by its Steiner tree, which misses the detours that routing takes around the bank
+# columns, so a net still over its limit on the extracted wires gets a buffer next to its driver
 with_output_to_variable violations {
     report_check_types -max_slew -max_capacitance -violators
 }
@@ -110,8 +110,8 @@ foreach line [split $violations "\n"] {
     }
 }
 
-# SRAM data outputs are held 40% below their 64 fF limit: in run r15 the router's rip-up and reroute
-# took the mask SRAM's A_DOUT[17] from 49.2 fF (77%) to 65.4 fF although no edit touched its net
+# SRAM data outputs are held 40% below their 64 fF limit, because the detailed router's rip-up and
+# reroute also adds capacitance to nets that no edit touched
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_*"] -filter "direction==output"] {
     set net [get_nets -of_objects $pin]
     if {[$net capacitance [sta::cmd_scene] max] > 0.6 * 64e-15} {
@@ -119,9 +119,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_*"] -filter "
     }
 }
 
-# Other data drivers are held 15% below their 0.3 pF limit at the slow corner for the same reason: the
-# first ECO on run r12's database left one write-data net (_46450_/Y) 3% over after rerouting. A flat
-# limit on the clock tree buffered its trunks and put 4.4 ns of insertion into the next trial.
+# other data drivers are held 15% below their 0.3 pF limit at the slow corner for the same reason,
+# by a design-wide limit that is set only while the violators are listed
 set_max_capacitance 0.255 [current_design]
 with_output_to_variable near_limit {
     report_check_types -max_capacitance -violators

@@ -13,7 +13,7 @@ ROW_HEIGHT = 3.78
 TRACK = 0.48
 DBU = 1000
 
-# outline fixed at RTL freeze: 52% utilization of the frozen netlist at 1.6:1 gave this core
+# fixed outline, for 52% utilization of the frozen netlist at an aspect ratio of 1.6
 CORE_WIDTH = 2427.36
 CORE_HEIGHT = 1519.56
 CORE_MARGIN_X = 10.08

@@ -11,9 +11,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: Metal1 rails joined straight to the TopMetal1 straps, which are the block's supply pins,
-# and Metal5 straps across the rows joined to TopMetal1.
-# The Metal5 straps lie in the middle of a row, clear of the Metal5 landings of the rail stacks. A strap
-# that covers or nears a rail blocks its stacks, and pdngen's channel repair then never ends.
+# and Metal5 straps across the rows joined to TopMetal1
+# the Metal5 straps lie in the middle of a row, clear of the Metal5 landings of the rail stacks, because
+# a strap that covers or nears a rail blocks its stacks and pdngen's channel repair then never ends
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.4 -spacing 47.74 -pitch 98.28 -offset 24.57

@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# Repair at this stage works on estimated wires, while sign-off extracts the slow corner with 12% more
+# repair at this stage works on estimated wires, while sign-off extracts the slow corner with 12% more
 # capacitance. Weak gates on the long detours around the banks then miss the slew limit and setup,
 # so the repairs of this stage alone take margins.
 set ::env(SLEW_MARGIN) 30

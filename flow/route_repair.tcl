@@ -1,9 +1,8 @@
-# Repair on the routed design with extracted parasitics. The estimates of placement and global routing
-# miss the detours around the bank columns and the clock wires' real load, which left hold on the scan
-# inputs and slew on the detoured nets short at sign-off.
+# repair on extracted wires, because the estimates of placement and global routing miss the detours
+# around the bank columns and the clock wires' real load
 
-# Extraction as sign-off makes it: the kit's nominal rules, with the capacitance scaled by 1.12 at the
-# slow corner and 0.88 at the fast one. It runs on a written copy in a session of its own, because
+# extraction as sign-off makes it, with the kit's nominal rules and the capacitance scaled by 1.12 at
+# the slow corner and 0.88 at the fast one. It runs on a written copy in a session of its own, because
 # extract_parasitics drops the router's min-area patches from the database it extracts.
 set ::block [ord::get_db_block]
 set ::rfe_extract_db $::env(RESULTS_DIR)/5_2_route_extract.odb
@@ -126,8 +125,8 @@ estimate_parasitics -global_routing
 rfe_extract
 rfe_report before
 
-# Round 1: slew, capacitance and fanout, then setup and hold. The design repair buffers with any size,
-# sg13g2_buf_1 too, so setup is repaired after it every time.
+# round 1 repairs slew, capacitance and fanout, then setup and hold. Setup is repaired after the design
+# repair every time, because the design repair buffers with any size, sg13g2_buf_1 too.
 proc rfe_repair_timing {} {
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
@@ -141,9 +140,9 @@ rfe_legalize_and_route $pins_before $masters_before
 rfe_extract
 rfe_report round1
 
-# Round 2: the resizer places its buffers on the straight line between pins, which runs across the
-# bank columns, so nets that detour round a column can stay over their limit. Each net that is still
-# over gets a strong buffer of its own: at the pin edge for an SRAM output, at the driver otherwise.
+# round 2 gives each net still over its limit a strong buffer of its own, at the pin edge for an SRAM
+# output and at the driver otherwise. The resizer places its buffers on the straight line between pins,
+# which runs across the bank columns, so nets that detour round a column can stay over.
 set violating [rfe_violating_pins]
 if {[llength $violating]} {
     set pins_before [rfe_net_pins]

@@ -1,5 +1,5 @@
 # scan flops in place of plain ones, before the power grid
-# The swap is done on the database rather than by OpenROAD's DFT commands, because the chains are
+# the swap is done on the database rather than by OpenROAD's DFT commands, because the chains are
 # stitched by placement in a later hook and execute_dft_plan would stitch them here.
 set block [ord::get_db_block]
 set db [ord::get_db]

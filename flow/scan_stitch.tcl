@@ -1,4 +1,4 @@
-# scan chains by placement: 0 to 7 on clk_core in horizontal strips, 8 on clk_reg
+# scan chains by placement
 set block [ord::get_db_block]
 
 proc ::rfe_scan_flops {clock} {

@@ -158,8 +158,8 @@ eco: kit-update eco-time eco-swap eco-route
 # own checks of the ECO database, beside its sign-off
 ECO_FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 ECO_FLOORPLAN_ODB ?= $(dir $(ECO_START))2_1_floorplan.odb
-.PHONY: eco-checks eco-banned eco-layout eco-clock eco-macros eco-bad-inputs
-eco-checks: eco-banned eco-layout eco-clock eco-macros
+.PHONY: eco-checks eco-banned eco-layout eco-clock eco-ports eco-macros eco-bad-inputs
+eco-checks: eco-banned eco-layout eco-clock eco-ports eco-macros
 
 # the script's own list must hold every cell that the kit update bans
 eco-banned: $(KIT_RULES)
@@ -184,6 +184,23 @@ eco-clock: $(foreach corner,$(ECO_CORNERS),$(ECO_OBJECTS)/final_$(corner).spef)
 	  grep '^clock_figures: ' $(ECO_LOGS)/eco_clock_$$corner.log \
 	    || { echo "eco-clock: FAIL, no figures at the $$corner corner"; status=1; }; \
 	done; exit $$status
+
+# ports against the neighbours' trees under the new capacitance, the fast corner's trees scaled by
+# the slow corner's register mean
+eco-ports: $(ECO_OBJECTS)/final_slow.spef $(ECO_OBJECTS)/final_fast.spef
+	@mkdir -p $(ECO_LOGS)
+	@RFE_CORNER=slow RFE_ODB=$(ECO_FINAL_ODB) RFE_SPEF=$(ECO_OBJECTS)/final_slow.spef \
+	  $(ECO_OPENROAD) -exit scripts/port_timing.tcl > $(ECO_LOGS)/eco_ports_slow.log 2>&1; status=$$?; \
+	grep '^port_timing: ' $(ECO_LOGS)/eco_ports_slow.log; \
+	grep -c '^port_timing: slow .*worst slack' $(ECO_LOGS)/eco_ports_slow.log | grep -q '^4$$' \
+	  || { echo "eco-ports: FAIL, no result at the slow corner, see $(ECO_LOGS)/eco_ports_slow.log"; exit 1; }; \
+	mean=$$(sed -n 's/^port_timing: slow  register mean \([0-9.]*\) ns.*/\1/p' $(ECO_LOGS)/eco_ports_slow.log); \
+	RFE_CORNER=fast RFE_ODB=$(ECO_FINAL_ODB) RFE_SPEF=$(ECO_OBJECTS)/final_fast.spef RFE_SLOW_MEAN=$$mean \
+	  $(ECO_OPENROAD) -exit scripts/port_timing.tcl > $(ECO_LOGS)/eco_ports_fast.log 2>&1 || status=1; \
+	grep '^port_timing: ' $(ECO_LOGS)/eco_ports_fast.log; \
+	grep -c '^port_timing: fast .*worst slack' $(ECO_LOGS)/eco_ports_fast.log | grep -q '^4$$' \
+	  || { echo "eco-ports: FAIL, no result at the fast corner, see $(ECO_LOGS)/eco_ports_fast.log"; exit 1; }; \
+	exit $$status
 
 eco-macros:
 	$(ECO_OPENROAD) -python scripts/eco_macros.py $(ECO_START) $(ECO_FINAL_ODB)
