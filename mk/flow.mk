@@ -45,3 +45,12 @@ early-check:
 
 floorplan-check:
 	python3 scripts/check_floorplan.py $(FLOW_PLACED) --plan $(FLOW_PLAN)
+
+# power of a tree on the placement estimate, with the activity of sign-off's sustained workload run
+TREE_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+TREE_ACTIVITY ?= build/signoff/rfe/activity/activity.tcl
+TREE_SPEF ?=
+.PHONY: tree-power
+tree-power:
+	RFE_ODB=$(TREE_ODB) RFE_SDC=constraints/rfe.sdc RFE_ACTIVITY=$(TREE_ACTIVITY) RFE_SPEF=$(TREE_SPEF) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/tree_power.tcl

@@ -108,3 +108,12 @@ port-timing:
 	  $(OWN_OPENROAD) -exit scripts/port_timing.tcl > $(OWN_OUT)/port_timing_fast.log 2>&1 || status=1; \
 	grep '^port_timing: ' $(OWN_OUT)/port_timing_fast.log || { echo "port_timing: FAIL, no result at the fast corner"; exit 1; }; \
 	exit $$status
+
+# flops behind a clock gate and sequential power by unit, from sign-off's power table
+GATING_NETLIST ?= $(OWN_FINAL_NETLIST)
+GATING_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+GATING_DESIGN ?= design.json
+.PHONY: gating-figures
+gating-figures:
+	@mkdir -p $(OWN_OUT)
+	$(OWN_PYTHON) scripts/gating_figures.py $(GATING_NETLIST) $(GATING_POWER) $(if $(GATING_DESIGN),--design $(GATING_DESIGN)) --csv $(OWN_OUT)/gating_figures.csv

@@ -46,19 +46,26 @@ if {$on_port} {
     fail "$on_port clock pins sit on the clk_core port net, there is no clock tree yet and the figures are not meaningful"
 }
 
+# every window keeps a margin at each end, for the run-to-run noise of the tree and the extraction
+set margin 0.03
+if {[info exists ::env(RFE_CLOCK_MARGIN)] && $::env(RFE_CLOCK_MARGIN) ne ""} {
+    set margin $::env(RFE_CLOCK_MARGIN)
+}
 set failures 0
-proc figure {name value low high} {
+proc figure {name value low high {unit ns}} {
     if {$low eq "" && $high eq ""} {
-        puts [format "clock_figures: %-7s %-28s %7.3f ns  no limit at this corner" $::corner $name $value]
+        puts [format "clock_figures: %-7s %-28s %7.3f %s  no limit at this corner" $::corner $name $value $unit]
         return
     }
+    set inner_low [expr {$low eq "" ? "" : $low + $::margin}]
+    set inner_high [expr {$high eq "" ? "" : $high - $::margin}]
     set verdict ok
-    if {($low ne "" && $value < $low) || ($high ne "" && $value > $high)} {
+    if {($inner_low ne "" && $value < $inner_low) || ($inner_high ne "" && $value > $inner_high)} {
         set verdict MISS
         incr ::failures
     }
     set limit [expr {$low eq "" ? "at most $high" : "$low to $high"}]
-    puts [format "clock_figures: %-7s %-28s %7.3f ns  limit %s  %s" $::corner $name $value $limit $verdict]
+    puts [format "clock_figures: %-7s %-28s %7.3f %s  limit %s, margin %.2f  %s" $::corner $name $value $unit $limit $::margin $verdict]
 }
 
 # arrivals at register and SRAM clock pins
@@ -147,6 +154,35 @@ for {set pair 0} {$pair < 4} {incr pair} {
         figure "sram_lead_pair${pair}_most" $most "" ""
     }
 }
+
+# slew at every clock pin of the tree against the views' limits, the SRAMs' A_CLK apart
+set slew_limits {slow {0.5952 2.5074} typical {0.476 2.5074} fast {0.38 2.5074}}
+lassign [dict get $slew_limits $corner] sram_slew_limit cell_slew_limit
+set slew_worst {sram 0.0 cell 0.0}
+set slew_pin {sram "" cell ""}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set kind [expr {[string match RM_* [[[$iterm getInst] getMaster] getName]] ? "sram" : "cell"}]
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set value [get_property $pin slew_max]
+        if {![string is double -strict $value]} {
+            fail "no slew at [get_full_name $pin]"
+        }
+        if {$value > [dict get $slew_worst $kind]} {
+            dict set slew_worst $kind $value
+            dict set slew_pin $kind [get_full_name $pin]
+        }
+    }
+}
+figure clock_slew_sram_pins [dict get $slew_worst sram] "" $sram_slew_limit
+figure clock_slew_other_pins [dict get $slew_worst cell] "" $cell_slew_limit
+puts "clock_figures: $corner worst clock slews at [dict get $slew_pin sram] and [dict get $slew_pin cell]"
 
 if {$failures} {
     puts "clock_figures: FAIL, $failures figures miss their limits at the $corner corner"
