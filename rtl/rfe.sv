@@ -99,6 +99,7 @@ module rfe #(
   rfe_cmd_in u_cmd_in (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .cmd_valid     (cmd_valid),
     .cmd_ready     (cmd_ready),
     .cmd_data      (cmd_data),
@@ -191,6 +192,7 @@ module rfe #(
   rfe_span_split u_span_split (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .span_valid (span_valid),
     .span_ready (span_ready),
     .span       (span),

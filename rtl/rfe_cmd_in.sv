@@ -3,6 +3,7 @@ module rfe_cmd_in
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         cmd_valid,
   output logic         cmd_ready,
@@ -50,6 +51,10 @@ module rfe_cmd_in
   logic         top_valid;
   logic [105:0] top_fields;
   logic [63:0]  edge_fields;
+  logic         top_load;
+  logic         edge_load;
+  logic         top_clk;
+  logic         edge_clk;
   logic         trap_valid_q;
   logic         load_valid_q;
   logic         band_open_q;
@@ -168,13 +173,29 @@ module rfe_cmd_in
   assign pop = load_valid_q || store_top || orphan_edges || no_band || complete_trap || drop_geometry || bad_band_start || open_band || bad_band_end || close_band || drop_reserved;
 
   // trapezoid assembly
-  always_ff @(posedge clk) begin
-    if (head_valid && is_top && !trap_valid_q) begin
-      top_fields <= {head_word[123:114], head_word[95:32], head_word[31:0]};
-    end
-    if (head_valid && is_edges && !trap_valid_q) begin
-      edge_fields <= head_word[63:0];
-    end
+  assign top_load = head_valid && is_top && !trap_valid_q;
+  assign edge_load = head_valid && is_edges && !trap_valid_q;
+
+  rfe_clock_gate u_top_clock_gate (
+    .clk       (clk),
+    .enable    (top_load),
+    .scan_en   (scan_en),
+    .gated_clk (top_clk)
+  );
+
+  rfe_clock_gate u_edge_clock_gate (
+    .clk       (clk),
+    .enable    (edge_load),
+    .scan_en   (scan_en),
+    .gated_clk (edge_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
+    top_fields <= {head_word[123:114], head_word[95:32], head_word[31:0]};
+  end
+
+  always_ff @(posedge edge_clk) begin
+    edge_fields <= head_word[63:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -38,6 +38,7 @@ module rfe_drain (
   logic       read_in_flight;
 
   logic             fifo_clk;
+  logic             read_clk;
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
   logic [2:0]       fifo_count;
@@ -117,14 +118,10 @@ module rfe_drain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
       fifo_count <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
       end
       fifo_count <= fifo_count + {2'b00, push} - {2'b00, pop};
     end
@@ -134,14 +131,29 @@ module rfe_drain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vid_valid <= 1'b0;
-      vid_data <= '0;
-      vid_last <= 1'b0;
     end else if (pop) begin
       vid_valid <= 1'b1;
-      vid_data <= fifo_data[read_pointer];
-      vid_last <= fifo_last[read_pointer];
     end else if (vid_ready) begin
       vid_valid <= 1'b0;
+    end
+  end
+
+  rfe_clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      vid_data <= '0;
+      vid_last <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer + 2'd1;
+      vid_data <= fifo_data[read_pointer];
+      vid_last <= fifo_last[read_pointer];
     end
   end
 

@@ -3,6 +3,7 @@ module rfe_span_split
 (
   input  logic  clk,
   input  logic  rst_n,
+  input  logic  scan_en,
   input  logic  span_valid,
   output logic  span_ready,
   input  span_t span,
@@ -37,6 +38,8 @@ module rfe_span_split
   // output skid
   logic       spare_valid;
   word_t      spare;
+  logic       spare_load;
+  logic       spare_clk;
 
   assign span_ready = queue_count != 2'd2;
   assign head = queue[queue_read];
@@ -128,9 +131,20 @@ module rfe_span_split
   always_ff @(posedge clk) begin
     if (!word_valid || word_ready) begin
       word <= spare_valid ? spare : generated;
-    end else if (generate_moves) begin
-      spare <= generated;
     end
+  end
+
+  assign spare_load = word_valid && !word_ready && generate_moves;
+
+  rfe_clock_gate u_spare_clock_gate (
+    .clk       (clk),
+    .enable    (spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= generated;
   end
 
   assign busy = queue_count != 2'd0 || word_valid || spare_valid;
