@@ -5,8 +5,11 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second time later by reading alone. Each
 finding below gives the failing case, its severity, the change made and the
 test or run that covers it. Findings R1 to R10 come from the first review and
-S1 to S3 from the second. Nothing in either review was simulated; the cover
-column names what has been run here since.
+S1 to S3 from the second. T1 to T10 come from a review of the clock tree plan
+for release 1.1 (chapter Clocks and modes, section Clock tree), by a reader
+with only the requirements, the plan and the kit's views, who recomputed its
+figures from the slow-corner Liberty tables. Nothing in the reviews was
+simulated; the cover column names what has been run here since.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +141,85 @@ column names what has been run here since.
        rule in the chapter Clocks and modes (port registers 2.81 to 2.90 ns at
        the slow corner) run r06 passes at both corners, video hold +0.371 ns
        slow and +0.145 ns fast
+   * - T1
+     - The SRAM lead makes the clock skew between a pair register and its SRAM
+       1.0 to 1.3 ns by design, so a path-based skew report over every
+       ``clk_core`` sink exceeds the 0.6 ns limit.
+     - high
+     - None. The skew limit applies among registers, and the SRAM clock pins
+       are scheduled ahead of them as their own figure, as in release 1.0;
+       the paths between them are timed with the lead by sign-off.
+     - sign-off's clocks and slack checks and the own clock figures in run r20
+   * - T2
+     - The 2.6 ns lower limit on the port registers fails at the typical and
+       fast corners by construction (1.2 to 2.0 ns), and with the neighbours
+       held at 3.0 ns the video outputs would fail hold at the fast corner.
+     - high
+     - The window applies at the slow corner only, as the targets table says.
+       At the fast corner the ports are timed against neighbour trees scaled
+       by the block's own register mean, since the neighbours' trees speed up
+       with the corner as the block's does.
+     - own checks ``port-timing`` and ``eco-ports`` in run r20
+   * - T3
+     - The tile and mask SRAMs have no lead window, and with launch registers
+       spread over 0.57 ns their earliest lead of 0.87 ns leaves DIN hold
+       about 0.05 ns short.
+     - medium
+     - Both are lead groups in the flow, with the same 0.12 ns launch trim and
+       the same 1.24 ns aim as the pairs; their hold is timed by sign-off.
+     - ``cts_delay`` log and sign-off's hold at the fast and slow corners in run r20
+   * - T4
+     - The SRAM branch can only be slowed, so a lead under the aim cannot be
+       raised; with two root stages the lead starts at 0.96 ns extracted.
+     - medium
+     - The SRAM branch bypasses the root delay and is built from its own
+       ``sg13g2_buf_16`` trunk, so it starts ahead of the aim and takes delay
+       stages down to it. A group that took none is printed by the tree step.
+     - ``cts_delay`` log (delay stages for every group) in run r20
+   * - T5
+     - The steps are coarser than the bands: an ``sg13g2_buf_4`` SRAM stage
+       moves the lead by 0.124 ns and a root stage the latest register by
+       0.104 ns, against 0.12 ns and 0.08 ns bands.
+     - medium
+     - The SRAM step ends with the drive of its last stage chosen among
+       ``sg13g2_buf_4``, ``_8`` and ``_16``, or the stage left out, whichever
+       is nearest the aim. A root stage that overshoots 2.88 ns is taken out,
+       and the trims then lift the early port and launch registers.
+     - own clock figures at the CTS stage (run r19) and on the routed
+       databases (run r20)
+   * - T6
+     - One trim stage adds about 0.125 ns, so a port register at 2.45 ns stays
+       under the window.
+     - medium
+     - The trims drive only the early registers of a clock net and repeat up
+       to three rounds.
+     - ``cts_delay`` log and own clock figures in runs r19 and r20
+   * - T7
+     - With 5% OCV a 2.88 ns insertion reads 3.02 ns derated.
+     - medium
+     - None. The cap is the nominal insertion delay, as sign-off's clocks
+       check and the own figures read it; derates apply to the timed paths.
+     - sign-off's clocks check in run r20
+   * - T8
+     - A scan chain that hops from ``clk_reg`` to ``clk_core`` misses shift
+       hold by 1.1 to 1.8 ns with the deeper tree.
+     - medium
+     - None needed. No chain mixes clocks (chain 8 is on ``clk_reg``), as the
+       chapter Implementation states.
+     - own check ``scan-flush`` and sign-off's shift-mode hold in run r20
+   * - T9
+     - A clock gate driving eight ``sg13g2_buf_8`` and 400 um has 0.67 ns of
+       delay and 0.77 ns of slew.
+     - low
+     - The tree builder buffers every gated net from the gate's output, so a
+       gate drives one branch buffer, and the slew at every clock pin is a
+       figure with a limit.
+     - own clock figures (clock-pin slew) in run r20
+   * - T10
+     - Internal power per buffer was quoted as measured averages (10 and
+       5 uW) rather than at full clock activity (16.7 and 8.6 uW), the
+       buffers above the leaves are about 130 rather than 100, and the gate
+       count is thirteen.
+     - low
+     - Figures corrected in the chapter Clocks and modes.
+     - chapter Clocks and modes

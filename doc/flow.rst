@@ -406,23 +406,27 @@ the west zone and the north band and through a hub in the spine for the rest,
 and each clock gate gets its own trunk (``cts_regions.tcl``). The branches are
 then held within 80 ps of the latest one (``cts_balance.tcl``). The SRAM
 branch has its own trunk to the hub and one chain to each pair channel and to
-each north SRAM (``cts_sram_branch.tcl``). Finally four delay stages at the
-root hold back the register tree but not the SRAM branch until its latest
-register is clocked 2.80 to 2.88 ns after the port at the slow corner, port
-registers still under 2.65 ns get one more stage at their leaf, and each SRAM
-group gets stages until it leads the middle of its own launch registers'
-window by about 1.24 ns at the slow corner on the placement estimate
-(``cts_delay.tcl``). The middle of the 1.0 to 1.3 ns target is 1.15 ns; with
-that aim (run r12) sign-off's extraction read the leads 0.02 to 0.11 ns
-shorter than the estimate, and pair 0's least lead at 0.946 ns. With 1.24 ns
-the frozen leads were 1.082 to 1.255 ns (run r16) and 1.127 to 1.290 ns (run
-r17). Under the late kit the ECO raises them by 0.04 to 0.11 ns after its
-routing, and the ECO's routing stage brings them back (``doc/eco.rst``). An
-aim of 1.19 ns (run r18), tried before the ECO had that step, brought pair 0
-within 0.017 ns of the lower end on the frozen database, so the aim stays at
-1.24 ns. Only ``sg13g2_buf_4`` and stronger buffers are
-used. The SDC is then read again with ``::clock_tree_built`` set, and setup and
-hold are repaired (``post_cts.tcl``). Run r03 records the figures.
+each north SRAM (``cts_sram_branch.tcl``). The tree builder fills each region
+and each gated branch with ``sg13g2_buf_8`` levels every 200 um and
+``sg13g2_buf_4`` leaves of up to eight clock pins, without dummy loads, as the
+chapter Clocks and modes derives. Delay stages of ``sg13g2_buf_16`` at the root
+then hold back the register tree but not the SRAM branch until its latest
+register is clocked 2.80 to 2.88 ns after the port at the slow corner, or
+just under that where one more stage would overshoot. Port registers still
+under 2.70 ns get an ``sg13g2_buf_4`` ahead of their leaf, and each pair's
+launch registers are brought within 0.12 ns of the pair's latest by the same
+step on leaves whose registers are all early. Each SRAM group then gets stages
+until it leads the middle of its own launch registers' window by about 1.24 ns
+at the slow corner on the placement estimate (``cts_delay.tcl``), since
+sign-off's extraction reads the leads about 0.09 ns shorter than the estimate
+(runs r12, r16 and r17). Under the late kit the ECO raises them by 0.04 to
+0.11 ns after its routing, and the ECO's routing stage brings them back
+(``doc/eco.rst``). Only ``sg13g2_buf_4`` and stronger buffers are used. The
+SDC is then read again with ``::clock_tree_built`` set, and setup and hold are
+repaired (``post_cts.tcl``). Release 1.0 built the same regions with
+``sg13g2_buf_16`` at every level and 301 dummy loads, whose 1,701 clock cells
+drew 21.4 mW of the block's 51.4 mW on the sustained workload; run r19 records
+the change.
 
 The tree is estimated with Metal4's resistance and capacitance, where the
 router puts its wires. The platform's clock wire value (2.49 ohm/um) put the

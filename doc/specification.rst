@@ -67,23 +67,124 @@ chip's. The port budgets count from the register mean as sign-off requires,
 and the lower limit on the arrival is checked by the project's own clock
 script, on sign-off's extracted parasitics at every corner.
 
-The root delay holds the latest register at 2.80 to 2.88 ns at the slow corner
-rather than at the cap. The late kit adds 12% to the wire capacitance of
-Metal1 to Metal5, which moves every arrival later, and the tree must stay
-under 3.0 ns after the ECO without being rebuilt. Should the ECO still find a
-sink over the cap, it takes one ``sg13g2_buf_16`` stage out of the root delay,
-which moves every register and port register by the same 0.1 ns, so the port
-registers stay within 2.6 to 3.0 ns.
-
 The SRAM clock pins form their own branch, which leads each pair's address and
 write-data registers by 1.0 to 1.3 ns at the slow corner. The lead gives the
 read path its margin (clock-to-output about 6.45 ns at the slow corner) and
 covers the SRAM data-in hold of about 1.05 ns without hold buffers.
 
+Clock tree
+~~~~~~~~~~
+
+The trees carry the clocks to 4,982 register clock pins (63 of them on
+``clk_reg``), thirteen clock gates and ten SRAM clock pins, and they toggle in
+every cycle, so their size is set by their load and not by a stock shape. The
+levels of the ``clk_core`` tree are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Load
+     - Slew at the slow corner
+   * - root delay, at the port
+     - ``sg13g2_buf_16``, two to six stages
+     - the trunks' first stages
+     - about 0.08 ns
+   * - trunks along the spine and the channels, region taps
+     - ``sg13g2_buf_16`` every 450 um
+     - 75 fF of Metal4 and the next stage
+     - about 0.08 ns
+   * - branch levels inside a region or below a clock gate
+     - ``sg13g2_buf_8`` every 200 um
+     - up to eight leaves, about 100 fF
+     - about 0.10 ns
+   * - leaves
+     - ``sg13g2_buf_4``
+     - up to eight clock pins within 50 um, about 40 fF
+     - about 0.09 ns
+   * - SRAM branch
+     - ``sg13g2_buf_16`` trunks, ``sg13g2_buf_4`` to ``sg13g2_buf_16`` delay stages
+     - two SRAM clock pins a pair
+     - under 0.1 ns
+
+A leaf takes at most eight clock pins, because the cell library gives every
+output a fanout limit of 8, and that limit binds long before the clock-pin
+slew limit does (2.5 ns at a register, 0.595 ns at an SRAM clock pin). Eight
+``sg13g2_sdfrbpq_1`` clock pins (2.94 fF each) and about 100 um of wire in a
+50 um cluster make about 40 fF, which an ``sg13g2_buf_4`` drives with about
+0.09 ns of slew and 0.17 ns of delay. A stronger leaf would add input
+capacitance and internal power without a timing need: clocked at 115.2 MHz at
+the typical corner, an ``sg13g2_buf_16`` draws about 16.7 uW of internal power
+by its Liberty tables and loads its driver with 17.0 fF, against 8.6 uW and
+8.6 fF for ``sg13g2_buf_8`` and 4.3 uW and 3.7 fF for ``sg13g2_buf_4``. The level above
+drives up to eight leaves (30 fF of pins) and up to 400 um of wire, about
+100 fF in all, for which ``sg13g2_buf_8`` gives 0.10 ns of slew where
+``sg13g2_buf_4`` would give 0.17 ns and a longer, less even delay. Only the
+trunks, which carry a whole region over 450 um of Metal4, and the root delay
+use ``sg13g2_buf_16``. No dummy loads are added: the branches are balanced by
+moving a branch's input up one level or by one ``sg13g2_buf_4`` in front of
+it, and a figure would have to show a branch that neither can balance before
+a dummy load is used. With 4,982 register pins the tree needs at least 623
+leaves and about 130 buffers above them (branch levels, trunks, root and the
+SRAM branch), against 1,701 clock cells in release 1.0, which used
+``sg13g2_buf_16`` at every level and 301 dummy loads.
+
+The insertion delay that places the port registers at 2.6 to 3.0 ns is made by
+a few ``sg13g2_buf_16`` stages at the root, which every register branch shares
+and the SRAM branch bypasses. The stages are added until the latest register
+is clocked 2.80 to 2.88 ns after the port at the slow corner on the placement
+estimate, which leaves room under the 3.0 ns cap for the late kit's 12% more
+wire capacitance. Two register groups are narrower than the register skew
+allows and are trimmed at their leaves, by one ``sg13g2_buf_4`` ahead of each
+leaf buffer that clocks an early member:
+
+* port registers clocked before 2.70 ns on the estimate, which reads the
+  earliest one about 0.05 ns later than extraction does;
+* each pair's address and write-data registers more than 0.12 ns before the
+  pair's latest, so that the pair's lead window fits the 0.3 ns target.
+
+Each SRAM group then gets ``sg13g2_buf_4`` stages on its branch until it leads
+the middle of its launch registers' window by 1.24 ns on the estimate, since
+extraction reads the leads about 0.09 ns shorter than the estimate.
+
+Every window keeps 0.03 ns at each end, on extracted parasitics in both
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Aim with margin
+   * - insertion delay, every corner
+     - at most 3.0 ns
+     - at most 2.97 ns
+   * - register skew, every corner
+     - at most 0.6 ns
+     - at most 0.57 ns
+   * - port registers, slow corner
+     - 2.6 to 3.0 ns
+     - 2.63 to 2.97 ns
+   * - SRAM lead of each pair, slow corner
+     - 1.0 to 1.3 ns
+     - 1.03 to 1.27 ns
+   * - slew at SRAM clock pins, every corner
+     - the views' limit (0.595, 0.476, 0.38 ns)
+     - 0.03 ns under it
+   * - slew at every other clock pin, every corner
+     - 2.5 ns
+     - at most 2.47 ns
+
+The tree's power is judged on the placement estimate with the sustained
+workload's activity, before routing (``make tree-power``).
+
 Clock gating uses ``rfe_clock_gate`` around ``sg13g2_slgcp_1``, with
 ``scan_en`` on its test enable. Gated groups are each stepper, the aligners,
-the drain FIFO, the pair registers and the register file. In shift mode the
-reset synchronizers are bypassed and the SRAM enables are held low.
+the two halves of the trapezoid assembly, the split stage's spare word, the
+drain FIFO, the drain's read pointer and video output register, the pair
+registers and the register file. In shift mode the reset synchronizers are
+bypassed and the SRAM enables are held low.
 
 Units
 -----

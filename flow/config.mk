@@ -60,13 +60,15 @@ export POST_DETAIL_PLACE_TCL = $(RFE_FLOW_DIR)/check_place.tcl
 
 # clock tree
 # CTS_ARGS replaces the cluster size and buffer distance settings, so they are flags here;
-# the PRE_CTS_TCL hook adds the region and gated nets as -clk_nets
+# the PRE_CTS_TCL hook adds the region and gated nets as -clk_nets. Leaves are sg13g2_buf_4 for
+# up to eight clock pins and the levels above them sg13g2_buf_8; the specification derives both.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RFE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(RFE_FLOW_DIR)/post_cts.tcl
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 \
-	-buf_list {$(CTS_BUF_LIST)}
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 200 \
+	-buf_list {$(CTS_BUF_LIST)} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+	-dont_use_dummy_load
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

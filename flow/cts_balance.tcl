@@ -134,7 +134,7 @@ proc balance_branch {inst input_pin pins target} {
 set ::rfe_cts_block [ord::get_db_block]
 
 # the kit's fanout limit of 8 holds on clock nets too; the tree builder can leave a small
-# region's root above it, so such a net gets one sg13g2_buf_16 for each group of eight loads
+# region's root above it, so such a net gets one sg13g2_buf_8 for each group of eight loads
 foreach net [$::rfe_cts_block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -156,7 +156,7 @@ foreach net [$::rfe_cts_block getNets] {
         set xs [lmap entry $group {lindex $entry 1}]
         set ys [lmap entry $group {lindex $entry 0}]
         set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        clock_delay_buffer $net [lmap entry $group {lindex $entry 2}] clock_fanout_split $centre sg13g2_buf_16
+        clock_delay_buffer $net [lmap entry $group {lindex $entry 2}] clock_fanout_split $centre sg13g2_buf_8
     }
     puts "cts_balance: [$net getName] split from [llength $loads] loads into $groups groups"
 }

@@ -37,7 +37,7 @@ while {$delay_stages < 12} {
     }
     clock_delay_buffer $clock_port_net $loads clock_root_delay $port_location sg13g2_buf_16
     if {[lindex [arrival_figures $register_pins] 2] > 2.88} {
-        clock_remove_buffer [clock_driver [[[lindex $loads 0] getInst] findITerm A] getNet]]
+        clock_remove_buffer [clock_driver [[lindex $loads 0] getNet]]
         break
     }
     incr delay_stages
@@ -47,25 +47,46 @@ set port_min [lindex [arrival_figures $port_pins] 1]
 puts [format "cts_delay: %d root delay stages, registers %.3f to %.3f ns, mean %.3f ns, port registers from %.3f ns" \
     $delay_stages $register_min $register_max $register_mean $port_min]
 
-# port registers still under 2.65 ns get one sg13g2_buf_4 ahead of their leaf buffer
-set leaves {}
-foreach pin $port_pins {
-    if {[get_property $pin arrival_max_rise] < 2.65} {
-        set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
-        set leaf [clock_driver [$iterm getNet]]
-        if {$leaf ne "" && [clock_is_buffer $leaf]} {
-            lappend leaves $leaf
+# a register group is narrowed by one sg13g2_buf_4 on each clock net, driving only the group's
+# registers there that are clocked earlier than the floor, since the port and SRAM windows are
+# narrower than the skew. Delaying a whole leaf instead would also move registers that are not
+# early, some of them clocked straight from a branch buffer.
+proc delay_early_registers {pins floor name} {
+    set early [dict create]
+    foreach pin $pins {
+        if {[get_property $pin arrival_max_rise] < $floor} {
+            set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+            dict lappend early [[$iterm getNet] getName] $iterm
         }
     }
+    dict for {net_name iterms} $early {
+        set xs {}
+        set ys {}
+        foreach iterm $iterms {
+            lassign [location_um [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        clock_delay_buffer [[ord::get_db_block] findNet $net_name] $iterms $name $centre
+    }
+    return [dict size $early]
 }
-foreach leaf [lsort -unique $leaves] {
-    set leaf_input [$leaf findITerm A]
-    clock_delay_buffer [$leaf_input getNet] [list $leaf_input] port_leaf_delay [location_um $leaf]
+
+# port registers under 2.70 ns on the estimate, which reads the earliest one about 0.05 ns later
+# than extraction does
+set port_nets 0
+for {set round 0} {$round < 3} {incr round} {
+    set delayed [delay_early_registers $port_pins 2.70 clock_port_delay]
+    if {$delayed == 0} {
+        break
+    }
+    incr port_nets $delayed
 }
 lassign [arrival_figures $port_pins] port_mean port_min port_max
 lassign [arrival_figures $register_pins] register_mean register_min register_max
-puts [format "cts_delay: %d port register leaves delayed, port registers %.3f to %.3f ns, registers %.3f to %.3f ns, mean %.3f ns" \
-    [llength [lsort -unique $leaves]] $port_min $port_max $register_min $register_max $register_mean]
+puts [format "cts_delay: port registers delayed on %d clock nets, port registers %.3f to %.3f ns, registers %.3f to %.3f ns, mean %.3f ns" \
+    $port_nets $port_min $port_max $register_min $register_max $register_mean]
 
 # SRAM lead: each group's clock pins are held 1.24 ns ahead of the middle of the window of
 # the registers that launch into them, by sg13g2_buf_4 stages ahead of the group's last stage.
@@ -90,6 +111,13 @@ dict for {group members} $groups {
     foreach pin [get_fanin -to $input_pins -startpoints_only -flat] {
         if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
             lappend launch_pins $pin
+        }
+    }
+    # the launch window of a pair may span at most 0.12 ns, so that the lead fits the target
+    for {set round 0} {$round < 3} {incr round} {
+        lassign [arrival_figures $launch_pins] launch_mean launch_min launch_max
+        if {$launch_max - $launch_min <= 0.12 || [delay_early_registers $launch_pins [expr {$launch_max - 0.12}] clock_launch_delay] == 0} {
+            break
         }
     }
     lassign [arrival_figures $launch_pins] launch_mean launch_min launch_max
