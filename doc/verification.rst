@@ -334,9 +334,10 @@ Mutants
 The sign-off mutant check was run together with lock, design, bench and
 coverage (``signoff run signoff/rfe.toml --only
 lock,design,bench,coverage,mutants``), all of which passed, on the default
-draw, and then alone with ``--seed 2`` and ``--seed 3``. Both benches take
-part, the testbench of the design description and the extra bench with the
-bound assertions.
+draw, and then alone with ``--seed 2`` and ``--seed 3``, on the RTL of release
+1.1 (with the four clock gates of the power recovery). Both benches take part,
+the testbench of the design description and the extra bench with the bound
+assertions.
 
 .. list-table::
    :header-rows: 1
@@ -346,17 +347,26 @@ bound assertions.
      - Caught, control logic
      - Design's bench alone (all, control)
    * - default
-     - 30 of 30 (1 more proved equivalent, 1 set aside)
+     - 30 of 30 (1 set aside)
      - 19 of 20
      - 96.7%, 95%
    * - seed 2
-     - 29 of 30 (2 more proved equivalent)
-     - 19 of 20 (1 more proved equivalent)
+     - 29 of 30
+     - 19 of 20
      - 96.7%, 95%
    * - seed 3
-     - 27 of 30 (4 set aside)
+     - 25 of 30 (2 set aside), under the 85% bar
      - 18 of 20
-     - 90%, 90%
+     - 83.3%, 90%
+
+The seed 3 draw fails its bar on the 1.1 RTL. Its survivors 9
+(``u_band.write_load[4]`` stuck at 1 in the pair's ``in_use``) and 10
+(``~write`` stuck at 1 in the read data of bank 4's SRAM wrapper) are in code
+that the clock gates did not change. On the 1.0 RTL the same two mutants were
+set aside after their equivalence proofs (8.4 s and 5.3 s against a 13 s CPU
+limit); with the 1.1 netlist the proofs run out of time, so the check counts
+them as survivors. The bench is locked, so no test was added, and
+the draw stays listed as a miss.
 
 The bars are 85% and 70%. At a release only the design's bench counts. The
 difference on the default draw is mutant 18, the test enable (``SCE``) of the

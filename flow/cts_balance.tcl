@@ -93,11 +93,13 @@ proc location_um {inst} {
 }
 
 # one buffer between a net and some of its loads
-proc clock_delay_buffer {net load_iterms name location {cell sg13g2_buf_4}} {
+proc clock_delay_buffer {net load_iterms name location {cell sg13g2_buf_4} {estimate 1}} {
     set pins [sta_pins [lmap iterm $load_iterms {pin_name $iterm}]]
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
         -location $location -buffer_name ${name} -net_name ${name}_net
-    estimate_parasitics -placement
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
 }
 
 # a late branch moves its input up past the buffer that drives it and an early one gets an

@@ -68,8 +68,9 @@ proc delay_early_registers {pins floor name} {
             lappend ys $y
         }
         set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        clock_delay_buffer [[ord::get_db_block] findNet $net_name] $iterms $name $centre
+        clock_delay_buffer [[ord::get_db_block] findNet $net_name] $iterms $name $centre sg13g2_buf_4 0
     }
+    estimate_parasitics -placement
     return [dict size $early]
 }
 
