@@ -1,10 +1,23 @@
+# a clock gate on a port path counts as a register clock pin, but it sits at the head of its own
+# branch and is not a port register
+proc is_register {pin} {
+    if {[get_property $pin is_port] || ![get_property $pin is_register_clock]} {
+        return 0
+    }
+    return [expr {![string match sg13g2_slgcp_* [get_property [get_cells -of_objects $pin] ref_name]]}]
+}
+
 # registers on the command and video links
 set port_pins {}
 foreach pin [get_fanout -from [get_ports {cmd_valid cmd_data[*] vid_ready}] -endpoints_only -flat] {
-    lappend port_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"] {
+        if {[is_register $clock_pin]} {
+            lappend port_pins $clock_pin
+        }
+    }
 }
 foreach pin [get_fanin -to [get_ports {cmd_ready vid_valid vid_data[*] vid_last}] -startpoints_only -flat] {
-    if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+    if {[is_register $pin]} {
         lappend port_pins $pin
     }
 }
@@ -110,7 +123,7 @@ dict for {group members} $groups {
     }
     set launch_pins {}
     foreach pin [get_fanin -to $input_pins -startpoints_only -flat] {
-        if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+        if {[is_register $pin]} {
             lappend launch_pins $pin
         }
     }
