@@ -64,13 +64,11 @@ if {$rfe_mode eq "shift"} {
     set vid_budget 4.3
 }
 
-# Output hold against the neighbours: their trees may reach 3.0 ns at the slow corner, later than this
-# block's register mean, and at the fast corner of run r12 the command and video outputs missed hold
-# against them by up to 0.005 ns on extracted wires. The flow's own mode therefore repairs these
-# outputs' hold against a capture 0.3 ns later than the link budgets count it; sign-off's modes keep
-# the budgets as the interface gives them. In run r16 the neighbours' tree stood 0.211 ns after the
-# early arrival of the reference register at the fast corner, and a margin of 0.2 ns left cmd_ready
-# 0.007 ns short; 0.3 ns leaves about 0.09 ns.
+# output hold against the neighbours, whose trees may reach 3.0 ns at the slow corner, later than
+# this block's register mean. The flow's own mode repairs these outputs' hold against a capture
+# 0.3 ns later than the link budgets count it, because the budgets count from the reference
+# register's early arrival at the fast corner; sign-off's modes keep the budgets as the interface
+# gives them.
 if {$rfe_mode eq "flow"} {
     set link_hold_min -0.3
 } else {

@@ -102,12 +102,10 @@ lassign [arrival_figures $register_pins] register_mean register_min register_max
 puts [format "cts_delay: port registers delayed on %d clock nets, port registers %.3f to %.3f ns, registers %.3f to %.3f ns, mean %.3f ns" \
     $port_nets $port_min $port_max $register_min $register_max $register_mean]
 
-# SRAM lead: each group's clock pins are held 1.24 ns ahead of the middle of the window of
-# the registers that launch into them, by sg13g2_buf_4 stages ahead of the group's last stage.
-# The middle of the 1.0 to 1.3 ns target is 1.15 ns; the tree is built on the placement estimate,
-# and in run r12 sign-off's extraction read the leads 0.02 to 0.11 ns shorter than that estimate
-# (pair 0 by 0.09 ns at the middle of its window, which left its least lead at 0.946 ns), so the
-# estimate aims 0.09 ns above the middle.
+# SRAM lead: each group's clock pins are held 1.24 ns ahead of the middle of its launch registers'
+# window, by sg13g2_buf_4 stages ahead of the group's last stage. The aim lies 0.09 ns above the
+# middle of the 1.0 to 1.3 ns target, because extraction reads the leads about that much shorter
+# than the placement estimate.
 set lead_target 1.24
 dict for {group members} $groups {
     set sram_pins {}
