@@ -234,9 +234,13 @@ one row, and the banned-cell check on the frozen database.
      - at most 3.0 ns and 0.6 ns
      - ``eco-clock``: ``clock_figures.tcl`` at each corner with the ECO
        database's own extraction
-   * - port register arrival at slow
-     - 2.6 to 3.0 ns
+   * - port register arrival at slow and SRAM lead of each pair
+     - 2.6 to 3.0 ns and 1.0 to 1.3 ns, each with 0.03 ns kept at both ends
      - ``eco-clock``, as above
+   * - port timing against the neighbours' trees
+     - setup and hold slack at least 0 at the slow and fast corners
+     - ``eco-ports``: ``port_timing.tcl`` on the ECO database's own
+       extraction, the fast corner scaled by the slow corner's register mean
    * - macros
      - the ten macros at their frozen places and orientations
      - ``eco-macros``: ``eco_macros.py``, start against ECO database

@@ -102,11 +102,11 @@ lassign [arrival_figures $register_pins] register_mean register_min register_max
 puts [format "cts_delay: port registers delayed on %d clock nets, port registers %.3f to %.3f ns, registers %.3f to %.3f ns, mean %.3f ns" \
     $port_nets $port_min $port_max $register_min $register_max $register_mean]
 
-# SRAM lead: each group's clock pins are held 1.24 ns ahead of the middle of its launch registers'
-# window, by sg13g2_buf_4 stages ahead of the group's last stage. The aim lies 0.09 ns above the
-# middle of the 1.0 to 1.3 ns target, because extraction reads the leads about that much shorter
-# than the placement estimate.
-set lead_target 1.24
+# SRAM lead: each group's clock pins are held 1.17 ns ahead of the middle of its launch registers'
+# window, by sg13g2_buf_4 stages ahead of the group's last stage. The aim lies 0.02 ns above the
+# middle of the 1.0 to 1.3 ns target, because extraction reads the leads up to about 0.07 ns
+# shorter than the placement estimate at the window's late end and 0.03 ns at its early end.
+set lead_target 1.17
 dict for {group members} $groups {
     set sram_pins {}
     set input_pins {}
@@ -151,27 +151,45 @@ dict for {group members} $groups {
         clock_delay_buffer [$stage_input getNet] [list $stage_input] sram_clock_delay [location_um $last_stage]
     }
 
-    # the last delay stage takes the drive, or is left out, that brings the clocks nearest the target
+    # the last delay stage is left out where the clocks are nearer the target without it, then the
+    # group's last stage and its last delay stage take the drives that bring the clocks nearest the
+    # target, since one stage moves them by about 0.12 ns and the window is 0.24 ns wide
+    if {$round > 0 && abs($sram_mean - $lead_step - $target) < abs($sram_mean - $target)} {
+        clock_remove_buffer [clock_driver [[[clock_driver [dict get $group_end $group]] findITerm A] getNet]]
+        incr round -1
+    }
+    set last_stage [clock_driver [dict get $group_end $group]]
+    set stages [list $last_stage]
     if {$round > 0} {
-        set delay_stage [clock_driver [[[clock_driver [dict get $group_end $group]] findITerm A] getNet]]
-        set best_error 1e9
-        foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-            $delay_stage swapMaster [[ord::get_db] findMaster $cell]
-            estimate_parasitics -placement
-            set error [expr {abs([lindex [arrival_figures $sram_pins] 0] - $target)}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best_cell $cell
+        lappend stages [clock_driver [[$last_stage findITerm A] getNet]]
+    }
+    set drives {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set choices [lmap cell $drives {list $cell}]
+    if {[llength $stages] == 2} {
+        set choices {}
+        foreach last_cell $drives {
+            foreach delay_cell $drives {
+                lappend choices [list $last_cell $delay_cell]
             }
         }
-        $delay_stage swapMaster [[ord::get_db] findMaster $best_cell]
-        estimate_parasitics -placement
-        if {abs($sram_mean - $lead_step - $target) < $best_error} {
-            clock_remove_buffer $delay_stage
-            incr round -1
-        }
-        lassign [arrival_figures $sram_pins] sram_mean sram_min sram_max
     }
+    set best_error 1e9
+    foreach choice $choices {
+        foreach stage $stages cell $choice {
+            $stage swapMaster [[ord::get_db] findMaster $cell]
+        }
+        estimate_parasitics -placement
+        set error [expr {abs([lindex [arrival_figures $sram_pins] 0] - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best_choice $choice
+        }
+    }
+    foreach stage $stages cell $best_choice {
+        $stage swapMaster [[ord::get_db] findMaster $cell]
+    }
+    estimate_parasitics -placement
+    lassign [arrival_figures $sram_pins] sram_mean sram_min sram_max
     puts [format "cts_delay: %-12s launch %.3f to %.3f ns, SRAM clock %.3f to %.3f ns, lead %.3f to %.3f ns, %d delay stages" \
         $group $launch_min $launch_max $sram_min $sram_max [expr {$launch_min - $sram_max}] [expr {$launch_max - $sram_min}] $round]
 }
