@@ -412,14 +412,15 @@ and each gated branch with ``sg13g2_buf_8`` levels every 200 um and
 chapter Clocks and modes derives. Delay stages of ``sg13g2_buf_16`` at the root
 then hold back the register tree but not the SRAM branch until its latest
 register is clocked 2.80 to 2.88 ns after the port at the slow corner, or
-just under that where one more stage would overshoot. Port registers still
-under 2.70 ns get an ``sg13g2_buf_4`` ahead of their leaf, and each pair's
-launch registers are brought within 0.12 ns of the pair's latest by the same
-step on leaves whose registers are all early. Each SRAM group then gets stages
-until it leads the middle of its own launch registers' window by about 1.24 ns
-at the slow corner on the placement estimate (``cts_delay.tcl``), since
-sign-off's extraction reads the leads about 0.09 ns shorter than the estimate
-(runs r12, r16 and r17). Under the late kit the ECO raises them by 0.04 to
+just under that where one more stage would overshoot. The root stage nearest the trunks drives them in groups of eight at most.
+Port registers still under 2.70 ns get an ``sg13g2_buf_4`` on their clock net
+that drives only them, and each pair's launch registers are brought within
+0.12 ns of the pair's latest by the same step. Each SRAM group then gets stages
+until it leads the middle of its own launch registers' window by about 1.17 ns
+at the slow corner on the placement estimate, and its last two stages take
+the drives nearest that aim (``cts_delay.tcl``). Sign-off's extraction reads
+the leads up to about 0.07 ns shorter than the estimate at a window's late
+end and 0.03 ns at its early end (run r17). Under the late kit the ECO raises them by 0.04 to
 0.11 ns after its routing, and the ECO's routing stage brings them back
 (``doc/eco.rst``). Only ``sg13g2_buf_4`` and stronger buffers are used. The
 SDC is then read again with ``::clock_tree_built`` set, and setup and hold are
@@ -452,8 +453,14 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The
 extraction runs on a written copy in a session of its own
 (``route_extract.tcl``), because ``extract_parasitics`` removes the router's
 min-area patches from the database that it extracts. The nets that the repair
-changes are estimated from the global routes. The first round repairs slew,
-capacitance and fanout (15% margin), then setup (0.05 ns margin) and hold
+changes are estimated from the global routes. The first round gives a clock
+net the next stronger driver where one of its clock pins sees more than
+0.19 ns of slew at the slow corner (about 0.12 ns at the typical corner, where
+sign-off allows 0.15 ns), since a branch that detours round a bank column is
+longer than the tree builder's estimate; in run r20 such a branch of pair 1's
+gated tree, driven by an ``sg13g2_buf_8`` 230 um below its registers, gave
+0.196 ns at the typical corner. It then repairs slew, capacitance and fanout
+(15% margin), then setup (0.05 ns margin) and hold
 (0.02 ns margin, setup kept). Setup is repaired every time, because the design
 repair buffers high fanout with ``sg13g2_buf_1`` where it likes, which cost
 one run 0.76 ns on a write-data path. Only the new and resized cells are legalized:

@@ -109,8 +109,10 @@ levels of the ``clk_core`` tree are:
      - under 0.1 ns
 
 A leaf takes at most eight clock pins, because the cell library gives every
-output a fanout limit of 8, and that limit binds long before the clock-pin
-slew limit does (2.5 ns at a register, 0.595 ns at an SRAM clock pin). Eight
+output a fanout limit of 8, and that limit binds before the clock-pin slew
+limit does (0.15 ns at a register at the typical corner, which is about
+0.23 ns at the slow corner, and 0.595 ns at an SRAM clock pin at the slow
+corner). Eight
 ``sg13g2_sdfrbpq_1`` clock pins (2.94 fF each) and about 100 um of wire in a
 50 um cluster make about 40 fF, which an ``sg13g2_buf_4`` drives with about
 0.09 ns of slew and 0.17 ns of delay. A stronger leaf would add input
@@ -172,9 +174,9 @@ databases:
    * - slew at SRAM clock pins, every corner
      - the views' limit (0.595, 0.476, 0.38 ns)
      - 0.03 ns under it
-   * - slew at every other clock pin, every corner
-     - 2.5 ns
-     - at most 2.47 ns
+   * - slew at every other clock pin
+     - 0.15 ns at the typical corner, 2.5 ns at the others
+     - 0.03 ns under it
 
 The tree's power is judged on the placement estimate with the sustained
 workload's activity, before routing (``make tree-power``).

@@ -48,9 +48,20 @@ while {$delay_stages < 12} {
             lappend loads $iterm
         }
     }
-    clock_delay_buffer $clock_port_net $loads clock_root_delay $port_location sg13g2_buf_16
+    # the stage nearest the trunks drives them in groups of eight at most, for the fanout limit
+    set stages {}
+    set group_count [expr {int(ceil([llength $loads] / 8.0))}]
+    set group_size [expr {int(ceil([llength $loads] / double($group_count)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
+        set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+        clock_delay_buffer $clock_port_net $group clock_root_delay $port_location sg13g2_buf_16 0
+        lappend stages [clock_driver [[lindex $group 0] getNet]]
+    }
+    estimate_parasitics -placement
     if {[lindex [arrival_figures $register_pins] 2] > 2.88} {
-        clock_remove_buffer [clock_driver [[lindex $loads 0] getNet]]
+        foreach stage $stages {
+            clock_remove_buffer $stage
+        }
         break
     }
     incr delay_stages

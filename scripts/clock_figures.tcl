@@ -155,8 +155,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
     }
 }
 
-# slew at every clock pin of the tree against the views' limits, the SRAMs' A_CLK apart
-set slew_limits {slow {0.5952 2.5074} typical {0.476 2.5074} fast {0.38 2.5074}}
+# slew at every clock pin of the tree against the views' limits, the SRAMs' A_CLK apart, and
+# against sign-off's 0.15 ns at the typical corner
+set slew_limits {slow {0.5952 2.5074} typical {0.476 0.150} fast {0.38 2.5074}}
 lassign [dict get $slew_limits $corner] sram_slew_limit cell_slew_limit
 set slew_worst {sram 0.0 cell 0.0}
 set slew_pin {sram "" cell ""}
