@@ -97,6 +97,9 @@ proc clock_delay_buffer {net load_iterms name location {cell sg13g2_buf_4} {esti
     set pins [sta_pins [lmap iterm $load_iterms {pin_name $iterm}]]
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
         -location $location -buffer_name ${name} -net_name ${name}_net
+    # the new net is a signal net to the resizer, which would estimate it with the signal wire's
+    # resistance instead of Metal4's until a later stage marks it as a clock net
+    [[lindex $load_iterms 0] getNet] setSigType CLOCK
     if {$estimate} {
         estimate_parasitics -placement
     }
