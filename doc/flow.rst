@@ -411,11 +411,11 @@ and each gated branch with ``sg13g2_buf_8`` levels every 200 um and
 ``sg13g2_buf_4`` leaves of up to eight clock pins, without dummy loads, as the
 chapter Clocks and modes derives. Delay stages of ``sg13g2_buf_16`` at the root
 then hold back the register tree but not the SRAM branch until its latest
-register is clocked 2.80 to 2.88 ns after the port at the slow corner, or
+register is clocked 2.72 to 2.80 ns after the port at the slow corner, or
 just under that where one more stage would overshoot. The root stage nearest the trunks drives them in groups of eight at most.
 Port registers still under 2.70 ns get an ``sg13g2_buf_4`` on their clock net
 that drives only them, and each pair's launch registers are brought within
-0.12 ns of the pair's latest by the same step. Each SRAM group then gets stages
+0.14 ns of the pair's latest by the same step. Each SRAM group then gets stages
 until it leads the middle of its own launch registers' window by about 1.17 ns
 at the slow corner on the placement estimate, and its last two stages take
 the drives nearest that aim (``cts_delay.tcl``). Sign-off's extraction reads
@@ -434,9 +434,13 @@ router puts its wires. The platform's clock wire value (2.49 ohm/um) put the
 registers of run r07 0.15 ns later on average, and 0.15 ns closer together,
 than sign-off's extraction of the routed tree did; with Metal4's value the
 estimate came within 10 ps of the extraction in mean, spread and port
-registers. The root delay stops 0.12 ns under the 3.0 ns cap, because the late
-kit adds 12% to the capacitance of Metal1 to Metal5 and the ECO must keep the
-tree under the cap.
+registers. The root delay stops 0.20 ns under the 3.0 ns cap, because the
+trims, the routed detours and the late kit's 12% more capacitance on Metal1 to
+Metal5 all move the latest register later, and the ECO must keep the tree
+under the cap. That estimate held for release 1.0's tree of
+``sg13g2_buf_16``; for the sized tree the latest register read 0.04 ns later
+on extraction than on the estimate in run r20, and some of pair 1's
+registers up to 0.21 ns later, where a branch detoured round a bank column.
 
 Routing and repair
 ------------------

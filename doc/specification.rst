@@ -135,15 +135,17 @@ SRAM branch), against 1,701 clock cells in release 1.0, which used
 The insertion delay that places the port registers at 2.6 to 3.0 ns is made by
 a few ``sg13g2_buf_16`` stages at the root, which every register branch shares
 and the SRAM branch bypasses. The stages are added until the latest register
-is clocked 2.80 to 2.88 ns after the port at the slow corner on the placement
-estimate, which leaves room under the 3.0 ns cap for the late kit's 12% more
-wire capacitance. Two register groups are narrower than the register skew
-allows and are trimmed at their leaves, by one ``sg13g2_buf_4`` ahead of each
-leaf buffer that clocks an early member:
+is clocked 2.72 to 2.80 ns after the port at the slow corner on the placement
+estimate, which leaves room under the 3.0 ns cap for the trims below, for
+routed branches that detour round a bank column and for the late kit's 12%
+more wire capacitance, which moved the latest register 0.10 ns later in the
+ECO of run r20. Two register groups are narrower than the register skew
+allows and are trimmed by one ``sg13g2_buf_4`` on a clock net, driving only
+the group's early registers there:
 
 * port registers clocked before 2.70 ns on the estimate, which reads the
   earliest one about 0.05 ns later than extraction does;
-* each pair's address and write-data registers more than 0.12 ns before the
+* each pair's address and write-data registers more than 0.14 ns before the
   pair's latest, so that the pair's lead window fits the 0.3 ns target.
 
 Each SRAM group then gets ``sg13g2_buf_4`` stages on its branch until it leads

@@ -24,8 +24,9 @@ foreach pin [get_fanin -to [get_ports {cmd_ready vid_valid vid_data[*] vid_last}
 set port_pins [lsort -unique $port_pins]
 
 # root delay: the register tree, without the SRAM branch, is held back behind sg13g2_buf_16
-# stages at the port until its latest register is between 2.80 and 2.88 ns at the slow corner.
-# That leaves 0.12 ns under the 3.0 ns cap for the late kit's 12% more wire capacitance.
+# stages at the port until its latest register is between 2.72 and 2.80 ns at the slow corner.
+# That leaves room under the 3.0 ns cap for the trims below, the detours of routed branches and
+# the late kit's 12% more wire capacitance, which moved the latest register by 0.10 ns in the ECO.
 set register_pins {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
     if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -39,7 +40,7 @@ set sram_trunk_head [$::rfe_cts_block findInst sram_clock_trunk_1]
 set delay_stages 0
 while {$delay_stages < 12} {
     lassign [arrival_figures $register_pins] register_mean register_min register_max
-    if {$register_max >= 2.80} {
+    if {$register_max >= 2.72} {
         break
     }
     set loads {}
@@ -58,7 +59,7 @@ while {$delay_stages < 12} {
         lappend stages [clock_driver [[lindex $group 0] getNet]]
     }
     estimate_parasitics -placement
-    if {[lindex [arrival_figures $register_pins] 2] > 2.88} {
+    if {[lindex [arrival_figures $register_pins] 2] > 2.80} {
         foreach stage $stages {
             clock_remove_buffer $stage
         }
@@ -136,10 +137,11 @@ dict for {group members} $groups {
             lappend launch_pins $pin
         }
     }
-    # the launch window of a pair may span at most 0.12 ns, so that the lead fits the target
+    # the launch window of a pair may span at most 0.14 ns, so that the lead fits the target; a
+    # trim stage adds about 0.13 ns, so the trimmed registers stay under the pair's latest
     for {set round 0} {$round < 3} {incr round} {
         lassign [arrival_figures $launch_pins] launch_mean launch_min launch_max
-        if {$launch_max - $launch_min <= 0.12 || [delay_early_registers $launch_pins [expr {$launch_max - 0.12}] clock_launch_delay] == 0} {
+        if {$launch_max - $launch_min <= 0.14 || [delay_early_registers $launch_pins [expr {$launch_max - 0.14}] clock_launch_delay] == 0} {
             break
         }
     }

@@ -21,14 +21,15 @@ databases, with the limits that name that run:
      - 3.16 mW
      - 51.42 mW
    * - ECO (r17)
-     - 21.81 mW
+     - 21.83 mW
      - 16.23 mW
      - 10.83 mW
-     - 3.65 mW
+     - 3.62 mW
      - 52.52 mW
 
-The classes are those of ``scripts/tree_power.tcl``: clock gates and the
-tree's buffers by name, flops, SRAMs, and the rest. Of the clock network's
+The classes are sign-off's. ``scripts/tree_power.tcl`` takes clock gates and
+the tree's buffers by name, flops, SRAMs and the rest, and its classes agree
+with sign-off's within 0.03 mW on these databases. Of the clock network's
 21.4 mW, 14.0 mW was internal power of the 1,392 ``sg13g2_buf_16``, which the
 tree builder used at every level because its default sink buffer choice
 favours the strongest buffer. ``make tree-power`` on r17's final database with
