@@ -155,7 +155,9 @@ foreach net [$::block getNets] {
         }
     }
     if {$worst > 0.19 && $driver ne "" && [dict exists $stronger [[$driver getMaster] getName]]} {
-        $driver swapMaster [[ord::get_db] findMaster [dict get $stronger [[$driver getMaster] getName]]]
+        if {![replace_cell [$driver getName] [dict get $stronger [[$driver getMaster] getName]]]} {
+            error "route_repair: [$driver getName] could not be upsized"
+        }
         incr upsized
     }
 }
