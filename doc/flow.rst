@@ -457,14 +457,8 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The
 extraction runs on a written copy in a session of its own
 (``route_extract.tcl``), because ``extract_parasitics`` removes the router's
 min-area patches from the database that it extracts. The nets that the repair
-changes are estimated from the global routes. The first round gives a clock
-net the next stronger driver where one of its clock pins sees more than
-0.19 ns of slew at the slow corner (about 0.12 ns at the typical corner, where
-sign-off allows 0.15 ns), since a branch that detours round a bank column is
-longer than the tree builder's estimate; in run r20 such a branch of pair 1's
-gated tree, driven by an ``sg13g2_buf_8`` 230 um below its registers, gave
-0.196 ns at the typical corner. It then repairs slew, capacitance and fanout
-(15% margin), then setup (0.05 ns margin) and hold
+changes are estimated from the global routes. The first round repairs slew,
+capacitance and fanout (15% margin), then setup (0.05 ns margin) and hold
 (0.02 ns margin, setup kept). Setup is repaired every time, because the design
 repair buffers high fanout with ``sg13g2_buf_1`` where it likes, which cost
 one run 0.76 ns on a write-data path. Only the new and resized cells are legalized:

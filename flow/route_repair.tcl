@@ -135,33 +135,6 @@ set pins_before [rfe_net_pins]
 set masters_before [rfe_masters]
 global_route -start_incremental
 
-# a clock net whose clock pins see more than 0.19 ns of slew at the slow corner, about 0.12 ns at the
-# typical corner where sign-off allows 0.15 ns, gets the next stronger driver, because a branch that
-# detours round a bank column is longer than the tree builder's estimate of it
-set stronger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set upsized 0
-foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver ""
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[$iterm isInputSignal]} {
-            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-            set worst [expr {max($worst, $slew)}]
-        }
-    }
-    if {$worst > 0.19 && $driver ne "" && [dict exists $stronger [[$driver getMaster] getName]]} {
-        if {![replace_cell [$driver getName] [dict get $stronger [[$driver getMaster] getName]]]} {
-            error "route_repair: [$driver getName] could not be upsized"
-        }
-        incr upsized
-    }
-}
-puts "route_repair: $upsized clock drivers upsized"
 repair_design -slew_margin 15 -cap_margin 15
 rfe_repair_timing
 rfe_legalize_and_route $pins_before $masters_before

@@ -35,11 +35,14 @@ setup and hold at every corner and mode among them:
   drives them in groups of eight at most.
 - One branch of pair 1's gated tree was driven by an ``sg13g2_buf_8`` that
   the tree builder had placed 230 um below its four registers, on the far
-  side of bank 2, so the routed wire detours round the column. The routed
-  repair now gives a clock net the next stronger driver when its clock pins
-  see more than 0.19 ns of slew at the slow corner.
+  side of bank 2, so the routed wire detours round the column. A step in the
+  routed repair that gave such a clock net the next stronger driver (commits
+  d576900 and 561ce91) stopped the repair in run r22 with EST-0104
+  (inconsistent parasitics), with a bare master swap and with
+  ``replace_cell`` alike, and was taken out again (commit 1f0c0b1).
 
-Both changes are in commit d576900, from which run r21 started.
+Run r21 started from d576900 and was stopped in its routing, once r22 had
+started with the clock nets of the inserted stages marked as clock nets.
 
 Power on the sustained workload fell from release 1.0's 51.42 mW to
 38.30 mW:
