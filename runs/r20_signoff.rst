@@ -39,7 +39,7 @@ setup and hold at every corner and mode among them:
   routed repair that gave such a clock net the next stronger driver (commits
   d576900 and 561ce91) stopped the repair in run r22 with EST-0104
   (inconsistent parasitics), with a bare master swap and with
-  ``replace_cell`` alike, and was taken out again (commit 1f0c0b1).
+  ``replace_cell`` alike, and was taken out again (commit 7a077d1).
 
 Run r21 started from d576900 and was stopped in its routing, once r22 had
 started with the clock nets of the inserted stages marked as clock nets.
