@@ -194,3 +194,53 @@ Runs
      - 0
      - not read
      - r18_signoff.rst
+   * - r19
+     - c3795dd (tree trials on r17's placement), 181dca9
+     - clock tree step only: trials t1 to t5 on r17's placement, then the 1.1 netlist
+     -
+     -
+     -
+     -
+     -
+     - not read
+     - r19_tree.rst
+   * - r20
+     - 0bfa879
+     - make signoff, frozen part: root stage fanout 12, one branch's clock-pin slew 196 ps; 38.30 mW
+     - slack check passes
+     -
+     -
+     -
+     -
+     - not read
+     - r20_signoff.rst
+   * - r21
+     - d576900
+     - make signoff, stopped in routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - r23_signoff.rst
+   * - r22
+     - 9e170c7
+     - make signoff, routed repair stopped (EST-0104)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r23_signoff.rst
+   * - r23
+     - 0ecf06f, routed repair of 7a077d1
+     - make signoff: frozen part 27 checks pass, clocks open (one branch's slew); 38.53 mW
+     - +0.254
+     - 0.000
+     - +0.027 (fast)
+     - 0
+     - 0
+     - 635,735
+     - r23_signoff.rst

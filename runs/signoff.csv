@@ -1,20 +1,20 @@
 name,figure,value
-rfe,bench_cycles,94513
+rfe,bench_cycles,32223
 rfe,bench_span_rate_idle_permille,1000
 rfe,bench_span_rate_permille,750
-rfe,cell_area_um2,678531
+rfe,cell_area_um2,635735
 rfe,core_area_um2,3.68852e+06
 rfe,die_area_um2,3.77466e+06
-rfe,excepted_endpoints,1594
+rfe,excepted_endpoints,1588
 rfe,exceptions,10
-rfe,hold_slack_ns,0.042704
+rfe,hold_slack_ns,0.026632
 rfe,max_delays_ns,8.68
 rfe,period_ns,8.68
-rfe,power_mw,43.1063
-rfe,setup_slack_ns,0.567716
-rfe,synth_cells,36582
-rfe,timed_endpoints,22171
-rfe,wire_length_um,2.35431e+06
+rfe,power_mw,38.5298
+rfe,setup_slack_ns,0.253619
+rfe,synth_cells,35445
+rfe,timed_endpoints,22176
+rfe,wire_length_um,2.30135e+06
 rfe_eco,bench_cycles,94513
 rfe_eco,bench_span_rate_idle_permille,1000
 rfe_eco,bench_span_rate_permille,750

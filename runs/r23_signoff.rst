@@ -1,0 +1,102 @@
+r21 to r23: the sized tree through sign-off
+===========================================
+
+Each run was ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with
+an empty HOME, four threads to the tree and eight after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+     - Outcome
+   * - r21
+     - d576900
+     - root stage in groups of eight, clock driver upsizing after routing
+     - stopped in its routing once r22 had started
+   * - r22
+     - 9e170c7
+     - the inserted clock stages' nets marked as clock nets
+     - the tree step put the latest register at 2.916 ns on the estimate,
+       since the pair trims lifted registers past the band; its routed
+       repair stopped twice with EST-0104 in the upsizing step (master
+       swap, then ``replace_cell``, commit 561ce91); stopped
+   * - r23
+     - 0ecf06f, routed repair of 7a077d1
+     - root band 2.72 to 2.80 ns, launch trims to 0.14 ns
+     - frozen part signed off but for the clock-pin slew of one branch;
+       the ECO ran from its database in a second checkout (below)
+
+In r20 the estimate at the tree step and the estimate after it disagreed by
+0.15 ns in the register mean, because the nets of the stages that the tree
+step inserts were signal nets to the estimator, which gave them the signal
+wire's resistance (2.07 ohm/um) rather than Metal4's (0.63 ohm/um) until the
+global route stage marked them as clock nets. The root stage's net, 0.39 pF
+over 350 um, read 0.2 ns slower than it is. Since commit 9e170c7 the tree step
+marks them itself.
+
+r23 was started at 0ecf06f, whose routed repair still held the upsizing step.
+Before its routing stage reached the repair, the checkout was brought to
+95a1a15, which changed only ``route_repair.tcl`` (the step taken out) and
+documents. Its frozen part then finished without a stop.
+
+Frozen database
+---------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL rfe (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 184.51 ps (at most 150), u_band.g_pair[1].write_data[26]$_DFF_P_/CLK; 10 of 4982 pins over
+   PASS  goals        4 of 4 items passed
+   figures: power_mw=38.53 setup_slack_ns=0.25362 hold_slack_ns=0.026632
+
+Every other check passed, DRC and LVS among them, and so did every own check
+but the clock figures:
+
+.. code-block:: text
+
+   clock_figures: slow    insertion_max                  2.904 ns  limit at most 3.0, margin 0.03  ok
+   clock_figures: slow    register_skew                  0.603 ns  limit at most 0.6, margin 0.03  MISS
+   clock_figures: slow    port_register_earliest         2.619 ns  limit 2.6 to 3.0, margin 0.03  MISS
+   clock_figures: slow    sram_lead_pair1_most           1.398 ns  limit 1.0 to 1.3, margin 0.03  MISS
+   clock_figures: typical clock_slew_other_pins          0.185 ns  limit at most 0.150, margin 0.03  MISS
+
+The slew, the skew and pair 1's lead come from one branch of pair 1's gated
+tree. Its driver, an ``sg13g2_buf_8``, was placed by the tree builder at a
+branch point inside bank 2 and legalized on the bank's far side, 230 um
+from its four registers, so the routed wire runs round the column: those
+registers arrive about 0.2 ns later on extraction than on the estimate, and
+the same branch showed in r20. The pair leads are otherwise 1.097 to 1.253 ns,
+the port registers 2.619 to 2.849 ns, and the port timing against the
+neighbours passes at both corners (hold +0.378 and +0.282 ns slow, +0.063 and
++0.072 ns fast, command and video).
+
+Power on the sustained workload, by sign-off's classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 (r17)
+     - r23
+   * - clock network
+     - 21.37 mW
+     - 10.11 mW
+   * - sequential
+     - 16.05 mW
+     - 14.51 mW
+   * - SRAM
+     - 10.83 mW
+     - 10.83 mW
+   * - combinational
+     - 3.16 mW
+     - 3.08 mW
+   * - total
+     - 51.42 mW
+     - 38.53 mW
+
+Size (``make size-count``): 40,309 standard cells, of which 1,417 are the
+clock tree (1,701 in r17), 4,688 timing repair buffers and 220 hold buffers
+(0.57% of the cell area).
