@@ -100,3 +100,22 @@ Power on the sustained workload, by sign-off's classes:
 Size (``make size-count``): 40,309 standard cells, of which 1,417 are the
 clock tree (1,701 in r17), 4,688 timing repair buffers and 220 hold buffers
 (0.57% of the cell area).
+
+Trial t6 at the tree step
+-------------------------
+
+On r23's placed database, the tree step alone (``do-cts``, four threads) ran
+with one more step after the tree builder: every builder buffer more than
+100 um from the centre of its loads was moved onto that centre and
+legalized, leaves first, in up to six passes. It moved 102 buffers, and the
+branches balanced to a mean of 2.755 ns before any root stage, against
+2.55 ns without the step:
+
+.. code-block:: text
+
+   cts_balance: 102 tree buffers moved onto their loads
+   cts_delay: 0 root delay stages, registers 2.541 to 2.942 ns, mean 2.778 ns, port registers from 2.649 ns
+
+The moved buffers leave their input wires to cross the banks, so the latest
+register went over the 2.80 ns band with no root stage left to take out, and
+three SRAM groups took no delay stage at all. The step was not kept.

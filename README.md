@@ -6,37 +6,38 @@ display-list interpreter as 128-bit words, steps each trapezoid's edges into
 one span per line, fills the spans with a brush, tile and halftone mask under
 any ROP3 code into a two-buffer band memory of eight 512x64 SRAMs, and drains
 finished 16-line bands of 8,192 pixels to the video formatter. It is built
-for 115.2 MHz on IHP SG13G2, flat, with ten SRAM macros and 41,437 standard
-cells after routing (run r17), of which 23,288 are logic.
+for 115.2 MHz on IHP SG13G2, flat, with ten SRAM macros and 40,309 standard
+cells after routing (run r23), of which 22,377 are logic.
 
-![routed layout of run r17, one colour a unit](runs/layout_routed.png)
-
-**Sign-off status.** Both databases are signed off, and nothing is open in
-`signoff/pending`.
-
-- Frozen design: one `make signoff` from a clean checkout of commit 4dbeccd
-  (run r17) gave `SIGNOFF PASS rfe` with 28 checks, and every own check
-  passed. The checks cover setup, hold, electrical limits, clocks, port
-  budgets, routing, antennas, DRC, LVS, IR drop, equivalence, gate
-  simulation, crossings, bench, coverage and mutants. The own checks cover
-  the clock figures, port timing against the neighbours, scan flush,
-  X-checks, banned cells, layout figures and size.
-- Late kit (ECO): the ECO of commit fe5fe47 on r17's frozen database, by
-  `make signoff-eco`, gave `SIGNOFF PASS rfe_eco` with 29 checks (the frozen
-  check among them), and every ECO check passed.
+![routed layout of run r23, one colour a unit](runs/layout_routed.png)
 
 **Release 1.0** is commit 1eb6cac. In a checkout of that commit holding run
 r17's databases, `signoff run signoff/rfe.toml --release` gave
 `SIGNOFF PASS rfe` (29 checks) and `signoff run signoff/rfe_eco.toml
---release` gave `SIGNOFF PASS rfe_eco` (30 checks), the record check among
-them. `make views views-check pin-order-check` passed for both databases,
-and `.ci/run` passed on a clean checkout of the same commit. Later commits
-change only documents and run records.
+--release` gave `SIGNOFF PASS rfe_eco` (30 checks). `make views views-check
+pin-order-check` passed for both databases, and `.ci/run` passed on a clean
+checkout of the same commit. Its power on the sustained workload run
+(`+test=workload +seed=10`), which the limits now name, is 51.42 mW (frozen)
+and 52.52 mW (ECO), over the 42 mW goal that applies from release 1.1.
 
-The frozen flow at the current commit is the same, file for file, as at
-4dbeccd. The ECO stages are those of fe5fe47. The RTL is frozen at
-6e3d8c1, and closure changed none of it. The outline is fixed at a die of
-2,447.52 x 1,542.24 um.
+**Work towards release 1.1 (power recovery).** The current commit sizes the
+clock tree for its load (`sg13g2_buf_4` leaves of up to eight clock pins,
+`sg13g2_buf_8` branch levels, no dummy loads, `sg13g2_buf_16` only at the
+root, trunks and taps; the specification derives it in the chapter Clocks
+and modes) and adds four clock gates to register groups that the RTL
+already loaded under an enable. Run r23 (`make signoff` from a clean
+checkout of 0ecf06f, whose routed repair was brought to 7a077d1 before it
+ran) gave 38.53 mW for the frozen database. Sign-off passed 27 checks and
+left `clocks` open, and every own check passed but the clock figures: one
+branch of pair 1's gated tree detours round bank 2, which gives 184.5 ps of
+clock-pin slew at the typical corner (150 ps allowed), 0.603 ns of register
+skew and a 1.398 ns SRAM lead for pair 1 at the slow corner. Both items stand
+in `signoff/pending` with their cause. ECO_STATUS_PLACEHOLDER
+Release 1.1 is not made: the closing run, one `make signoff` with every check
+passing, has not been done.
+
+The outline is fixed at a die of 2,447.52 x 1,542.24 um, and the macros,
+pins and pin order are those of release 1.0.
 
 ## Targets and measured results
 
@@ -44,37 +45,51 @@ Each figure names its run (record in `runs/`) and commit. Timing uses
 sign-off's extraction: capacitance times 1.12 at the slow corner and 0.88 at
 the fast one, with the kit's rules for the frozen database and the late
 kit's for the ECO database. The clock and port figures come from the own
-scripts on the same parasitics.
+scripts on the same parasitics; the own clock figures keep 0.03 ns inside
+each window. Release 1.0's figures are in run r17's record.
 
-| Target (specification) | Limit | Frozen database (r17, 4dbeccd) | ECO database (r17, fe5fe47) |
+| Target (specification) | Limit | Frozen database (r23, 0ecf06f) | ECO database (r23, ECO_COMMIT) |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.568 ns func, +3.746 ns shift; typical +2.296, fast +2.929 | +0.609 ns func, +4.555 shift; typical +2.376, fast +2.978 |
-| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.184, +0.105, +0.043 ns, both modes | +0.193, +0.119, +0.055 ns |
-| electrical: slew, capacitance (SRAM data out 64 fF), fanout 8 | none over | none over, every mode and corner | none over; worst SRAM output 45.07 fF |
-| clk_core insertion delay | <= 3.0 ns | 2.806 slow, 1.791 typical, 1.231 fast | 2.899 slow, 1.260 fast |
-| clk_core register skew | <= 0.6 ns | 0.323 slow, 0.196 typical, 0.133 fast | 0.352 slow, 0.142 fast |
-| port registers against the register mean | within 0.4 ns | -0.047 to +0.090 ns at slow | sign-off's clocks check passes |
-| port register arrival, slow | 2.6 to 3.0 ns | 2.609 to 2.747 ns | 2.690 to 2.837 ns |
-| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | 1.127 to 1.290 ns | 1.066 to 1.260 ns |
-| port hold against the neighbours' 3.0 ns trees | slack >= 0 | +0.766 (command), +0.748 (video) slow; +0.294, +0.266 fast | +0.445, +0.511 slow; +0.106, +0.157 fast (scripts/port_timing.tcl run by hand on the ECO database after r17) |
-| clock-pin slew, typical | <= 150 ps | 104.7 ps | 110.4 ps |
-| command and video link budgets (3.5 and 4.3 ns, video 40 fF) | met | sdc check passes | sdc check passes |
-| register port budget | 20 ns each way | sdc check passes | sdc check passes |
-| hold buffers | < 8% of cell area | 108, 0.26% | 0.313% |
-| banned cells of the late kit | none on the ECO database | 12,263 | 0 |
-| macros, outline, pins, pin order | unchanged by the ECO | | sign-off's frozen check and `make eco-macros` pass |
+| power on the sustained workload, typical corner | <= 42 mW | 38.53 mW | ECO_POWER |
+| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.254 ns func, +4.202 ns shift; typical +2.166, fast +2.907 | ECO_SETUP |
+| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.142, +0.076, +0.027 ns, both modes | ECO_HOLD |
+| electrical: slew, capacitance (SRAM data out 64 fF), fanout 8 | none over | none over, every mode and corner | ECO_ELECTRICAL |
+| clk_core insertion delay | <= 3.0 ns | 2.904 slow, 1.834 typical, 1.247 fast | ECO_INSERTION |
+| clk_core register skew | <= 0.6 ns | **0.603 slow (open)**, 0.370 typical, 0.247 fast | ECO_SKEW |
+| port registers against the register mean | within 0.4 ns | -0.037 to +0.267 ns at slow | ECO_PORTMEAN |
+| port register arrival, slow | 2.6 to 3.0 ns | 2.619 to 2.849 ns (0.019 ns inside the lower end) | ECO_PORTS |
+| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | pairs 0, 2, 3: 1.097 to 1.253 ns; **pair 1: 1.149 to 1.398 ns (open)** | ECO_LEAD |
+| port hold against the neighbours' 3.0 ns trees | slack >= 0 | +0.378 (command), +0.282 (video) slow; +0.063, +0.072 fast | ECO_PORTHOLD |
+| clock-pin slew, typical | <= 150 ps | **184.5 ps on 10 of pair 1's registers (open)** | ECO_SLEW |
+| command and video link budgets (3.5 and 4.3 ns, video 40 fF) | met | sdc check passes | ECO_SDC |
+| register port budget | 20 ns each way | sdc check passes | ECO_SDC |
+| hold buffers | < 8% of cell area | 220, 0.57% | ECO_HOLDBUF |
+| banned cells of the late kit | none on the ECO database | present, as the kit then allowed | ECO_BANNED |
+| macros, outline, pins, pin order | unchanged by the ECO | | ECO_FROZEN |
 | outline | die at most 3,774,700 um² | 2,447.52 x 1,542.24 um, 3,774,663 um² (fixed) | same |
-| core aspect, starting utilization | 1.6:1, 52% | 1.597, 51.9% (54.8% after routing) | 55.6% after the ECO |
-| pin sides | cmd, reg, clocks, resets, scan west; vid east | 238 west, 67 east, every pin in its planned place | same (pin-order check) |
-| signal layers | Metal1 to Metal5 | routing check passes | routing check passes |
+| core aspect, starting utilization | 1.6:1, 52% | 1.597, 51.75% (53.7% after routing) | ECO_UTIL |
+| pin sides | cmd, reg, clocks, resets, scan west; vid east | every pin in its planned place | pin-order check |
+| signal layers | Metal1 to Metal5 | routing check passes | ECO_ROUTING |
 | grid layers | Metal5 and TopMetal1, nothing on TopMetal2 | as required; grid check passes | same |
-| static IR drop per rail | <= 3% | 0.168% (2.0 mV) at 43.1 mW, fed at the chip's TopMetal2 crossings | 0.175% at 43.9 mW |
-| DRC and LVS | no marker | pass (main and extra rules), no router marker, no antenna violation | pass |
-| equivalence | equivalent | RTL to netlist passes | ECO netlist to frozen netlist passes |
-| size | about 31,000 instances (estimate), ten SRAMs | 41,437 standard cells: logic 23,288, scan flops 4,982, clock tree 1,701, timing repair 4,714, hold 108, ties 6,426, diodes 218 | 41,901 placed |
+| static IR drop per rail | <= 3% | 0.133% (1.6 mV) VDD, 0.078% VSS | ECO_IR |
+| DRC and LVS | no marker | pass (main and extra rules), no router marker, no antenna violation | ECO_DRC |
+| equivalence | equivalent | RTL to netlist passes (4,982 registers, 101 outputs) | ECO_EQUIV |
+| size | about 31,000 instances (estimate), ten SRAMs | 40,309 standard cells: logic 22,377, scan flops 4,982, clock tree 1,417, timing repair 4,688, hold 220, ties 6,426, diodes 199 | ECO_SIZE |
 | long-span rate, drain active / idle | >= 750 / >= 1000 permille | 750 / 1000 | 750 / 1000 |
-| bench, coverage, mutants, gate simulation | pass, 90% lines and branches | pass; 100% lines and branches; mutants 100%, control 95% | pass |
-| hand-off views | LEF, Liberty at three corners, netlist, SPEF, SDC, GDS | built; 50 Liberty arcs a corner within 0.010 ns; LEF pins, pin access and SDC views match | same |
+| bench, coverage, mutants, gate simulation | pass, 90% lines and branches | pass; 100% lines and branches; mutants 100%, control 95% | ECO_BENCH |
+
+Power by sign-off's classes on the sustained workload, typical corner:
+
+| Database | Clock network | Sequential | SRAM | Combinational | Total |
+|---|---|---|---|---|---|
+| release 1.0 frozen (r17, 1eb6cac) | 21.37 mW | 16.05 mW | 10.83 mW | 3.16 mW | 51.42 mW |
+| release 1.0 ECO (r17, fe5fe47) | 21.83 mW | 16.23 mW | 10.83 mW | 3.62 mW | 52.52 mW |
+| frozen (r23, 0ecf06f) | 10.11 mW | 14.51 mW | 10.83 mW | 3.08 mW | 38.53 mW |
+| ECO (r23, ECO_COMMIT) | ECO_P_CLOCK | ECO_P_SEQ | ECO_P_SRAM | ECO_P_COMB | ECO_POWER |
+
+The clock network fell by more than half with the sized tree, and the
+sequential power by 1.5 mW with the four new clock gates, whose 338 flops
+drew 1.55 mW ungated in r17 (`make gating-figures`).
 
 ## Late kit update (ECO)
 
@@ -91,16 +106,21 @@ restores the SRAM clock lead (`doc/eco.rst`).
 with the updated rules at every corner and a `[frozen]` table that holds
 logic, pins, pin order and outline to the frozen database.
 
-The ECO runs before the closing one, each recorded in `runs/`:
+Release 1.0's ECO runs before its closing one, each recorded in `runs/`:
 
 - r13: the swap left one write-data net at 310 fF.
 - r14: the near-limit rule broke the clock tree.
 - r15: one SRAM output ended at 65.4 fF after rerouting.
 - r16: the SRAM leads rose to 1.318 ns after routing.
 
-Each led to a change in the swap or routing stage.
+Each led to a change in the swap or routing stage. `make eco-checks` now
+times the ports against the neighbours too (`eco-ports`), so no ECO figure is
+taken by hand.
 
 ## Hand-off views
+
+The views below were built and checked for release 1.0's databases (run
+r17), where every check passed. They have not been built for run r23's.
 
 `make views` writes the views of both databases into `build/views/base` and
 `build/views/eco`: GDS, a LEF abstract (supply pins on TopMetal1, TopMetal2
@@ -108,33 +128,44 @@ free), Liberty at slow, typical and fast (each corner in a session of its
 own, from an SDC without driving cells or loads), the Verilog netlist, SPEF
 at each corner and the SDC of each mode. `make views-check` compares them
 with the block, and `make pin-order-check` compares the pin order
-(`doc/pin_order.rst`). On r17's databases every check passed. The views are
-built, never committed.
+(`doc/pin_order.rst`). The views are built, never committed.
 
 ## Weaknesses and items left alone
 
-- The earliest port register at slow stands 0.009 to 0.013 ns above 2.6 ns
-  on extraction in runs r12, r16 and r17, and was 0.002 ns under it in run
-  r18. The tree delays a port register's leaf only when the placement
-  estimate reads it under 2.65 ns, and extraction reads the port registers
-  about 0.05 ns earlier than the estimate. A higher threshold would need a
-  new frozen run, and none has been made.
-- The SRAM lead of pair 0 spans 0.16 to 0.21 ns of its 0.3 ns window,
-  because its launch registers spread that far. Runs with the same tree
-  differed by up to 0.045 ns, so its margin is 0.01 to 0.04 ns.
+- One branch of pair 1's gated tree is driven from the narrow gap between
+  banks 1 and 2, because the tree builder put its branch points inside
+  bank 2 and the legalizer moved them to the nearest free row. The routed
+  branch detours round the column, so ten of pair 1's registers arrive
+  about 0.2 ns later than the estimate says, with 184.5 ps of slew at the
+  typical corner. This alone breaks the clock-pin slew, the register skew
+  and pair 1's lead in r23. Upsizing such drivers in the routed repair
+  stopped the repair (EST-0104, run r22). Moving every builder buffer that
+  stands more than 100 um from its loads onto them, tried at the tree step on
+  r23's placement (trial t6 in r23's record), made the tree 0.2 ns slower on
+  the estimate (latest register 2.942 ns with no root stage left) and was not
+  kept.
+- The earliest port register stands 0.019 ns above 2.6 ns on r23's
+  extraction, inside the limit but within the 0.03 ns margin.
+- The tree is built on the placement estimate. For release 1.0's tree of
+  `sg13g2_buf_16` it came within 10 ps of extraction; for the sized tree the
+  latest register reads about 0.04 ns later on extraction, and a branch that
+  detours round a column up to 0.2 ns later.
+- The mutant draw of `--seed 3` fails its 85% bar on the 1.1 RTL (25 of 30),
+  because two equivalence proofs in code that the gates did not change now
+  run out of time (`doc/verification.rst`). The default draw passes.
 - The spine units (issue, ROP, drain) sit in the north band rather than
   between the columns, because the placer's region support diverged on this
-  block (run r08). The routed repair buffers what the long write-data nets
-  take over their limits.
+  block (run r08).
 - The register bridge needs `clk_core` faster than twice `clk_reg` for its
   reset rules (the interface's reset section). This holds in functional
   operation only.
 - One mutant survives that no bench can see in sign-off's flat mutant
   netlists: `take` inverted in the enable of the bridge's `addr_q`. The
   bench's bound assertion catches it on the RTL (`doc/verification.rst`).
-- `make eco-checks` does not include the port timing against the
-  neighbours. Its figures for the ECO database in the table come from
-  running `scripts/port_timing.tcl` by hand after r17.
+- The largest ungated group loaded under an enable is the issue stage's
+  candidate register (212 flops, 0.97 mW in r20); its enable is on in most
+  cycles, so a gate would save little as the RTL is written, and it was left
+  alone.
 
 ## Using the repository
 
@@ -150,7 +181,9 @@ rumur for the protocol models.
 | `make cases` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid and global placement |
-| `make signoff` | the frozen flow to GDS from a clean build, `signoff run` with every check and the own checks (about 70 minutes on eight threads), then the ECO, its sign-off and its own checks (about 75 minutes more); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | the frozen flow to GDS from a clean build, `signoff run` with every check and the own checks (about 90 minutes on eight threads), then the ECO, its sign-off and its own checks (about 90 minutes more); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make tree-power` | the power of a built tree on the placement estimate, with the activity of sign-off's workload run (`TREE_ODB`, `TREE_ACTIVITY`) |
+| `make gating-figures` | gated and ungated flops by unit with their share of the sequential power, from sign-off's power table |
 | `make signoff-eco` | the ECO part of `make signoff` alone, on a built frozen database |
 | `make own-checks` | the project's own checks on a finished database |
 | `make eco` | the late-kit update and the ECO stages from the frozen database |
