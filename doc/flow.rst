@@ -413,6 +413,9 @@ chapter Clocks and modes derives. Delay stages of ``sg13g2_buf_16`` at the root
 then hold back the register tree but not the SRAM branch until its latest
 register is clocked 2.72 to 2.80 ns after the port at the slow corner, or
 just under that where one more stage would overshoot. The root stage nearest the trunks drives them in groups of eight at most.
+The nets of every stage that the tree step inserts are marked as clock nets,
+so that the estimate gives them Metal4's resistance as it does the builder's
+nets (run r20 read the root stage's net 0.2 ns slow as a signal net).
 Port registers still under 2.70 ns get an ``sg13g2_buf_4`` on their clock net
 that drives only them, and each pair's launch registers are brought within
 0.14 ns of the pair's latest by the same step. Each SRAM group then gets stages
