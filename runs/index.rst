@@ -236,11 +236,11 @@ Runs
      - r23_signoff.rst
    * - r23
      - 0ecf06f, routed repair of 7a077d1
-     - make signoff: frozen part 27 checks pass, clocks open (one branch's slew); 38.53 mW
-     - +0.254
+     - make signoff, frozen part 27 checks pass, clocks open (one branch's slew), 38.53 mW; ECO by make signoff-eco in a second checkout, 28 pass, clocks open, 39.48 mW
+     - +0.254 (ECO +0.483)
      - 0.000
-     - +0.027 (fast)
+     - +0.027 (ECO +0.029, fast)
      - 0
      - 0
-     - 635,735
+     - 635,735 (ECO 661,877)
      - r23_signoff.rst

@@ -101,6 +101,40 @@ Size (``make size-count``): 40,309 standard cells, of which 1,417 are the
 clock tree (1,701 in r17), 4,688 timing repair buffers and 220 hold buffers
 (0.57% of the cell area).
 
+ECO database
+------------
+
+``make signoff-eco SIGNOFF_ARGS=--record`` ran in a second clean checkout of
+95a1a15, whose frozen results were r23's, from the moment r23's frozen
+flow had finished; r23's own ``make signoff`` was stopped once its frozen
+checks had run, so that the ECO ran once.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rfe_eco (not signed off): 28 passed; failed: clocks; not applicable: lock, rebuilt, levels, faults, record
+           fail slew/func/typ_1p20V_25C: 221.32 ps (at most 150), u_band.g_pair[1].write_data[26]$_DFF_P_/CLK; 16 of 4982 pins over
+   ECO check eco-banned: PASS
+   ECO check eco-layout: PASS
+   ECO check eco-clock: FAIL
+   ECO check eco-ports: PASS
+   ECO check eco-macros: PASS
+
+Setup +0.483 ns and hold +0.029 ns, 12,017 banned instances to none, 481
+hold buffers (0.66% of the cell area), 39.48 mW (clock network 10.48 mW,
+sequential 14.66 mW, SRAM 10.83 mW, combinational 3.51 mW). The port timing
+against the neighbours, now part of ``make eco-checks``, passed with hold
++0.621 and +0.471 ns slow and +0.186 and +0.168 ns fast. The clock figures
+under the late kit's capacitance missed where the detouring branch of pair 1
+sets them:
+
+.. code-block:: text
+
+   clock_figures: slow    insertion_max                  3.054 ns  limit at most 3.0, margin 0.03  MISS
+   clock_figures: slow    register_skew                  0.651 ns  limit at most 0.6, margin 0.03  MISS
+   clock_figures: slow    sram_lead_pair1_most           1.355 ns  limit 1.0 to 1.3, margin 0.03  MISS
+   clock_figures: slow    sram_lead_pair2_least          1.027 ns  limit 1.0 to 1.3, margin 0.03  MISS
+   clock_figures: typical clock_slew_other_pins          0.221 ns  limit at most 0.150, margin 0.03  MISS
+
 Trial t6 at the tree step
 -------------------------
 

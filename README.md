@@ -32,7 +32,12 @@ left `clocks` open, and every own check passed but the clock figures: one
 branch of pair 1's gated tree detours round bank 2, which gives 184.5 ps of
 clock-pin slew at the typical corner (150 ps allowed), 0.603 ns of register
 skew and a 1.398 ns SRAM lead for pair 1 at the slow corner. Both items stand
-in `signoff/pending` with their cause. ECO_STATUS_PLACEHOLDER
+in `signoff/pending` with their cause. The ECO stages, run by `make
+signoff-eco` on r23's frozen database in a second checkout, gave 39.48 mW;
+sign-off passed 28 checks (the frozen check and equivalence among them) and
+left `clocks` open on the same branch (221.3 ps), and every ECO check passed
+but `eco-clock`, where that branch puts the insertion at 3.054 ns and the
+register skew at 0.651 ns at the slow corner.
 Release 1.1 is not made: the closing run, one `make signoff` with every check
 passing, has not been done.
 
@@ -48,35 +53,35 @@ kit's for the ECO database. The clock and port figures come from the own
 scripts on the same parasitics; the own clock figures keep 0.03 ns inside
 each window. Release 1.0's figures are in run r17's record.
 
-| Target (specification) | Limit | Frozen database (r23, 0ecf06f) | ECO database (r23, ECO_COMMIT) |
+| Target (specification) | Limit | Frozen database (r23, 0ecf06f) | ECO database (r23, ECO stages of 95a1a15) |
 |---|---|---|---|
-| power on the sustained workload, typical corner | <= 42 mW | 38.53 mW | ECO_POWER |
-| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.254 ns func, +4.202 ns shift; typical +2.166, fast +2.907 | ECO_SETUP |
-| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.142, +0.076, +0.027 ns, both modes | ECO_HOLD |
-| electrical: slew, capacitance (SRAM data out 64 fF), fanout 8 | none over | none over, every mode and corner | ECO_ELECTRICAL |
-| clk_core insertion delay | <= 3.0 ns | 2.904 slow, 1.834 typical, 1.247 fast | ECO_INSERTION |
-| clk_core register skew | <= 0.6 ns | **0.603 slow (open)**, 0.370 typical, 0.247 fast | ECO_SKEW |
-| port registers against the register mean | within 0.4 ns | -0.037 to +0.267 ns at slow | ECO_PORTMEAN |
-| port register arrival, slow | 2.6 to 3.0 ns | 2.619 to 2.849 ns (0.019 ns inside the lower end) | ECO_PORTS |
-| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | pairs 0, 2, 3: 1.097 to 1.253 ns; **pair 1: 1.149 to 1.398 ns (open)** | ECO_LEAD |
-| port hold against the neighbours' 3.0 ns trees | slack >= 0 | +0.378 (command), +0.282 (video) slow; +0.063, +0.072 fast | ECO_PORTHOLD |
-| clock-pin slew, typical | <= 150 ps | **184.5 ps on 10 of pair 1's registers (open)** | ECO_SLEW |
-| command and video link budgets (3.5 and 4.3 ns, video 40 fF) | met | sdc check passes | ECO_SDC |
-| register port budget | 20 ns each way | sdc check passes | ECO_SDC |
-| hold buffers | < 8% of cell area | 220, 0.57% | ECO_HOLDBUF |
-| banned cells of the late kit | none on the ECO database | present, as the kit then allowed | ECO_BANNED |
-| macros, outline, pins, pin order | unchanged by the ECO | | ECO_FROZEN |
+| power on the sustained workload, typical corner | <= 42 mW | 38.53 mW | 39.48 mW |
+| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.254 ns func, +4.202 ns shift; typical +2.166, fast +2.907 | +0.483 ns func, +4.969 shift; typical +2.062, fast +2.844 |
+| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.142, +0.076, +0.027 ns, both modes | +0.124, +0.073, +0.029 ns, both modes |
+| electrical: slew, capacitance (SRAM data out 64 fF), fanout 8 | none over | none over, every mode and corner | none over; worst SRAM output 37.78 fF |
+| clk_core insertion delay | <= 3.0 ns | 2.904 slow, 1.834 typical, 1.247 fast | **3.054 slow (open)**, 1.921 typical, 1.291 fast |
+| clk_core register skew | <= 0.6 ns | **0.603 slow (open)**, 0.370 typical, 0.247 fast | **0.651 slow (open)**, 0.399 typical, 0.259 fast |
+| port registers against the register mean | within 0.4 ns | -0.037 to +0.267 ns at slow | -0.026 to +0.260 ns at slow |
+| port register arrival, slow | 2.6 to 3.0 ns | 2.619 to 2.849 ns (0.019 ns inside the lower end) | 2.710 to 2.944 ns |
+| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | pairs 0, 2, 3: 1.097 to 1.253 ns; **pair 1: 1.149 to 1.398 ns (open)** | pair 0 1.040 to 1.158, pair 2 1.027 to 1.160 (0.027 ns inside the lower end), pair 3 1.125 to 1.241 ns; **pair 1: 1.066 to 1.355 ns (open)** |
+| port hold against the neighbours' 3.0 ns trees | slack >= 0 | +0.378 (command), +0.282 (video) slow; +0.063, +0.072 fast | +0.621, +0.471 slow; +0.186, +0.168 fast (`make eco-checks`) |
+| clock-pin slew, typical | <= 150 ps | **184.5 ps on 10 of pair 1's registers (open)** | **221.3 ps on 16 of pair 1's registers (open)** |
+| command and video link budgets (3.5 and 4.3 ns, video 40 fF) | met | sdc check passes | sdc check passes |
+| register port budget | 20 ns each way | sdc check passes | sdc check passes |
+| hold buffers | < 8% of cell area | 220, 0.57% | +0.124, +0.073, +0.029 ns, both modesBUF |
+| banned cells of the late kit | none on the ECO database | present, as the kit then allowed | 0 (12,017 on the frozen database) |
+| macros, outline, pins, pin order | unchanged by the ECO | | sign-off's frozen check and `make eco-macros` pass |
 | outline | die at most 3,774,700 um² | 2,447.52 x 1,542.24 um, 3,774,663 um² (fixed) | same |
-| core aspect, starting utilization | 1.6:1, 52% | 1.597, 51.75% (53.7% after routing) | ECO_UTIL |
+| core aspect, starting utilization | 1.6:1, 52% | 1.597, 51.75% (53.7% after routing) | 54.4% after the ECO |
 | pin sides | cmd, reg, clocks, resets, scan west; vid east | every pin in its planned place | pin-order check |
-| signal layers | Metal1 to Metal5 | routing check passes | ECO_ROUTING |
+| signal layers | Metal1 to Metal5 | routing check passes | routing check passes |
 | grid layers | Metal5 and TopMetal1, nothing on TopMetal2 | as required; grid check passes | same |
-| static IR drop per rail | <= 3% | 0.133% (1.6 mV) VDD, 0.078% VSS | ECO_IR |
-| DRC and LVS | no marker | pass (main and extra rules), no router marker, no antenna violation | ECO_DRC |
-| equivalence | equivalent | RTL to netlist passes (4,982 registers, 101 outputs) | ECO_EQUIV |
-| size | about 31,000 instances (estimate), ten SRAMs | 40,309 standard cells: logic 22,377, scan flops 4,982, clock tree 1,417, timing repair 4,688, hold 220, ties 6,426, diodes 199 | ECO_SIZE |
+| static IR drop per rail | <= 3% | 0.133% (1.6 mV) VDD, 0.078% VSS | 0.137% (1.64 mV) VDD, 0.081% VSS |
+| DRC and LVS | no marker | pass (main and extra rules), no router marker, no antenna violation | pass |
+| equivalence | equivalent | RTL to netlist passes (4,982 registers, 101 outputs) | ECO netlist to frozen netlist passes |
+| size | about 31,000 instances (estimate), ten SRAMs | 40,309 standard cells: logic 22,377, scan flops 4,982, clock tree 1,417, timing repair 4,688, hold 220, ties 6,426, diodes 199 | 40,936 standard cells: hold 481, timing repair 4,848 |
 | long-span rate, drain active / idle | >= 750 / >= 1000 permille | 750 / 1000 | 750 / 1000 |
-| bench, coverage, mutants, gate simulation | pass, 90% lines and branches | pass; 100% lines and branches; mutants 100%, control 95% | ECO_BENCH |
+| bench, coverage, mutants, gate simulation | pass, 90% lines and branches | pass; 100% lines and branches; mutants 100%, control 95% | pass |
 
 Power by sign-off's classes on the sustained workload, typical corner:
 
@@ -85,7 +90,7 @@ Power by sign-off's classes on the sustained workload, typical corner:
 | release 1.0 frozen (r17, 1eb6cac) | 21.37 mW | 16.05 mW | 10.83 mW | 3.16 mW | 51.42 mW |
 | release 1.0 ECO (r17, fe5fe47) | 21.83 mW | 16.23 mW | 10.83 mW | 3.62 mW | 52.52 mW |
 | frozen (r23, 0ecf06f) | 10.11 mW | 14.51 mW | 10.83 mW | 3.08 mW | 38.53 mW |
-| ECO (r23, ECO_COMMIT) | ECO_P_CLOCK | ECO_P_SEQ | ECO_P_SRAM | ECO_P_COMB | ECO_POWER |
+| ECO (r23, ECO stages of 95a1a15) | 10.48 mW | 14.66 mW | 10.83 mW | 3.51 mW | 39.48 mW |
 
 The clock network fell by more than half with the sized tree, and the
 sequential power by 1.5 mW with the four new clock gates, whose 338 flops
