@@ -97,6 +97,79 @@ Power on the sustained workload, by sign-off's classes:
      - 51.42 mW
      - 38.53 mW
 
+Gated and ungated flops by unit (``make gating-figures`` on r23's netlist and
+sign-off's power table, sequential power in mW), the largest units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Gated
+     - Gated power
+     - Ungated power
+     - Of it under an RTL enable
+   * - ``u_rop``
+     - 451
+     - 0
+     - 0.000
+     - 2.564
+     - 0.000
+   * - ``u_issue``
+     - 491
+     - 0
+     - 0.000
+     - 2.315
+     - 1.019
+   * - ``u_halftone``
+     - 822
+     - 822
+     - 1.780
+     - 0.000
+     - 0.000
+   * - ``u_pattern``
+     - 725
+     - 725
+     - 1.481
+     - 0.000
+     - 0.000
+   * - ``u_cmd_in``
+     - 426
+     - 170
+     - 0.002
+     - 1.173
+     - 0.634
+   * - ``u_span_split``
+     - 326
+     - 101
+     - 0.029
+     - 1.034
+     - 1.034
+   * - ``g_stepper[0]``
+     - 500
+     - 500
+     - 0.989
+     - 0.000
+     - 0.000
+   * - ``u_drain``
+     - 352
+     - 327
+     - 0.374
+     - 0.118
+     - 0.074
+   * - all units
+     - 4,982
+     - 3,193
+     - 5.908
+     - 8.599
+     - 3.947
+
+The ungated groups under an enable that remain are led by the issue stage's
+candidate register (212 flops), the command buffer's load data (110) and the
+split stage's output word (102). Their enables are on in most cycles of the
+workload, so a gate would save little as the RTL is written, and they were
+left ungated. ``u_rop`` has no enable at all.
+
 Size (``make size-count``): 40,309 standard cells, of which 1,417 are the
 clock tree (1,701 in r17), 4,688 timing repair buffers and 220 hold buffers
 (0.57% of the cell area).
