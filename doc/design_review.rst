@@ -165,8 +165,8 @@ simulated; the cover column names what has been run here since.
        spread over 0.57 ns their earliest lead of 0.87 ns leaves DIN hold
        about 0.05 ns short.
      - medium
-     - Both are lead groups in the flow, with the same 0.12 ns launch trim and
-       the same 1.24 ns aim as the pairs; their hold is timed by sign-off.
+     - Both are lead groups in the flow, with the same 0.14 ns launch trim and
+       the same 1.17 ns aim as the pairs; their hold is timed by sign-off.
      - ``cts_delay`` log and sign-off's hold at the fast and slow corners in run r23
    * - T4
      - The SRAM branch can only be slowed, so a lead under the aim cannot be

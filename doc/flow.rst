@@ -403,8 +403,17 @@ it. Before the tree is built the ten SRAM clock pins are taken off the port net
 north band and each pair channel) gets a tap buffer at its sinks' centre and a
 tree of its own, fed by ``sg13g2_buf_16`` trunks from the pin, directly for
 the west zone and the north band and through a hub in the spine for the rest,
-and each clock gate gets its own trunk (``cts_regions.tcl``). The branches are
-then held within 80 ps of the latest one (``cts_balance.tcl``). The SRAM
+and each clock gate gets its own trunk (``cts_regions.tcl``). A clock gate
+whose registers lie on both sides of a bank feeds a tap in each region that
+holds them, through ``sg13g2_buf_16`` chains that follow the free regions, and
+each tap gets a tree of its own: in run r23 pair 1's registers lay in its
+channel, the spine, the west zone and channel 0, the builder put the gate and
+its branch points in the 16 um gap between banks 1 and 2, and the routed
+branch detoured round bank 2 (run record "r21 to r23"). Such taps are first
+brought to the latest of them, and the branches are then held within 80 ps of
+the latest one (``cts_balance.tcl``). Trial t8 at the tree step showed pair
+1's clock-pin slew at 0.107 ns at the typical corner on the estimate, against
+0.199 ns for r23's tree (run record "r24"). The SRAM
 branch has its own trunk to the hub and one chain to each pair channel and to
 each north SRAM (``cts_sram_branch.tcl``). The tree builder fills each region
 and each gated branch with ``sg13g2_buf_8`` levels every 200 um and
@@ -425,7 +434,7 @@ the drives nearest that aim (``cts_delay.tcl``). Sign-off's extraction reads
 the leads up to about 0.07 ns shorter than the estimate at a window's late
 end and 0.03 ns at its early end (run r17). Under the late kit the ECO raises them by 0.04 to
 0.11 ns after its routing, and the ECO's routing stage brings them back
-(``doc/eco.rst``). Only ``sg13g2_buf_4`` and stronger buffers are used. The
+(chapter Late kit update and ECO). Only ``sg13g2_buf_4`` and stronger buffers are used. The
 SDC is then read again with ``::clock_tree_built`` set, and setup and hold are
 repaired (``post_cts.tcl``). Release 1.0 built the same regions with
 ``sg13g2_buf_16`` at every level and 301 dummy loads, whose 1,701 clock cells

@@ -132,6 +132,18 @@ leaves and about 130 buffers above them (branch levels, trunks, root and the
 SRAM branch), against 1,701 clock cells in release 1.0, which used
 ``sg13g2_buf_16`` at every level and 301 dummy loads.
 
+A gated branch is one tree below its clock gate unless a bank lies between its
+registers. The tree builder spreads its branch points over the box of its
+sinks and puts the gate at the box's centre, so that across a bank those
+points fall inside it and are moved to the nearest free row, which can be on
+the far side of the bank from their registers; such a branch is routed round
+the column and arrives late with a slow edge. A gate whose registers lie on
+both sides of a bank therefore drives one ``sg13g2_buf_16`` beside it and, from
+that, a chain of ``sg13g2_buf_16`` stages through the free regions to a tap in
+each region that holds its registers, each region's registers get a tree of
+their own, and the taps are brought to the latest of them before the gate's
+branch is balanced with the others.
+
 The insertion delay that places the port registers at 2.6 to 3.0 ns is made by
 a few ``sg13g2_buf_16`` stages at the root, which every register branch shares
 and the SRAM branch bypasses. The stages are added until the latest register
@@ -149,8 +161,10 @@ the group's early registers there:
   pair's latest, so that the pair's lead window fits the 0.3 ns target.
 
 Each SRAM group then gets ``sg13g2_buf_4`` stages on its branch until it leads
-the middle of its launch registers' window by 1.24 ns on the estimate, since
-extraction reads the leads about 0.09 ns shorter than the estimate.
+the middle of its launch registers' window by 1.17 ns on the estimate, 0.02 ns
+above the middle of the target, since extraction reads the leads up to about
+0.07 ns shorter than the estimate at a window's late end and 0.03 ns at its
+early end.
 
 Every window keeps 0.03 ns at each end, on extracted parasitics in both
 databases:

@@ -167,6 +167,29 @@ foreach net [$::rfe_cts_block getNets] {
 }
 set clock_port_net [[$::rfe_cts_block findBTerm clk_core] getNet]
 
+# the region groups of a split gate are first brought to the latest of them, so that the gate's
+# branch arrives as one
+dict for {branch tap} $::rfe_gate_taps {
+    lassign $tap inst input_pin output_pin
+    dict set gate_tap_pins $branch [sta_pins [lindex [clock_walk [[$inst findITerm $output_pin] getNet]] 0]]
+}
+if {[dict size $::rfe_gate_taps] > 0} {
+    foreach gate [lsort -unique [lmap branch [dict keys $::rfe_gate_taps] {lindex [split $branch /] 0}]] {
+        set local_target 0.0
+        dict for {branch pins} $gate_tap_pins {
+            if {[lindex [split $branch /] 0] eq $gate} {
+                set local_target [expr {max($local_target, [lindex [arrival_figures $pins] 0])}]
+            }
+        }
+        dict for {branch pins} $gate_tap_pins {
+            if {[lindex [split $branch /] 0] eq $gate} {
+                lassign [dict get $::rfe_gate_taps $branch] inst input_pin
+                balance_branch $inst $input_pin $pins $local_target
+            }
+        }
+    }
+}
+
 # every region and every gated branch is brought to the latest of their means, since a
 # branch can be held back by any amount but moved forward only as far as its trunk allows
 set branch_pins [dict create]
@@ -178,7 +201,9 @@ dict for {branch tap} $::rfe_region_taps {
         continue
     }
     dict set branch_pins $branch $pins
-    set target [expr {max($target, [lindex [arrival_figures $pins] 0])}]
+    set mean [lindex [arrival_figures $pins] 0]
+    puts [format "cts_balance: %-45s mean %.3f ns before balancing" $branch $mean]
+    set target [expr {max($target, $mean)}]
 }
 puts [format "cts_balance: %d branches, target mean %.3f ns" [dict size $branch_pins] $target]
 dict for {branch pins} $branch_pins {

@@ -50,6 +50,15 @@ proc clock_chain {name points input_net} {
     return $net
 }
 
+proc clock_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 proc box_um {box} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
@@ -182,7 +191,69 @@ dict for {region sinks} $region_sinks {
     dict set ::rfe_region_taps $region [list $tap A X]
     puts [format "cts_regions: %-9s %5d sinks, tap at (%.0f, %.0f)" $region [llength $sinks] {*}$centre]
 }
+# a path from a point in one region to a point in another that stays in free regions: from
+# region to neighbouring region (rectangles that share an edge), crossing each shared edge at the
+# point nearest the path so far
+proc region_crossing {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set sx0 [expr {max($ax0, $bx0)}]
+    set sx1 [expr {min($ax1, $bx1)}]
+    set sy0 [expr {max($ay0, $by0)}]
+    set sy1 [expr {min($ay1, $by1)}]
+    if {($sx1 - $sx0 > 1 && abs($sy1 - $sy0) < 0.01) || ($sy1 - $sy0 > 1 && abs($sx1 - $sx0) < 0.01)} {
+        return [list $sx0 $sy0 $sx1 $sy1]
+    }
+    return ""
+}
+
+proc clamp_point {point box} {
+    lassign $point x y
+    lassign $box x0 y0 x1 y1
+    return [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+}
+
+# the shortest such path over sequences of up to five regions
+proc region_path {regions from_region from_point to_region to_point} {
+    set start [clamp_point $from_point [dict get $regions $from_region]]
+    set best ""
+    set best_length 1e9
+    set open [list [list [list $from_region] [list $from_point $start]]]
+    while {[llength $open] > 0} {
+        lassign [lindex $open 0] chain points
+        set open [lrange $open 1 end]
+        set region [lindex $chain end]
+        if {$region eq $to_region} {
+            set candidate [concat $points [list $to_point]]
+            set length 0.0
+            for {set i 1} {$i < [llength $candidate]} {incr i} {
+                lassign [lindex $candidate [expr {$i - 1}]] x0 y0
+                lassign [lindex $candidate $i] x1 y1
+                set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+            }
+            if {$length < $best_length} {
+                set best $candidate
+                set best_length $length
+            }
+            continue
+        }
+        if {[llength $chain] >= 5} {
+            continue
+        }
+        dict for {next box} $regions {
+            set edge [region_crossing [dict get $regions $region] $box]
+            if {$next ni $chain && $edge ne ""} {
+                lappend open [list [concat $chain [list $next]] [concat $points [list [clamp_point [lindex $points end] $edge]]]]
+            }
+        }
+    }
+    return $best
+}
+
 set gate_index 0
+set split_gates {}
+set ::rfe_gate_tap_nets {}
+set ::rfe_gate_taps [dict create]
 foreach iterm $gate_pins {
     set gate [$iterm getInst]
     set centre [inst_centre $gate]
@@ -192,6 +263,64 @@ foreach iterm $gate_pins {
     $iterm connect $net
     dict set ::rfe_region_taps [$gate getName] [list $gate CLK GCLK]
     puts [format "cts_regions: %-45s own trunk in the %s region" [$gate getName] $region]
+
+    # The builder's H-tree spreads its branch points over the box of its sinks and puts its root,
+    # with the clock gate, at the box's centre. Where a bank lies between a gate's sinks, those
+    # points fall inside banks and are moved to the nearest free row, which can be the gap on the
+    # far side of a bank from their registers. Such a gate's sinks are split by region like the
+    # port net's, each group fed from the gate by sg13g2_buf_16 stages along the free regions.
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set groups [dict create]
+    set box_y0 1e9
+    set box_y1 0.0
+    set box_x0 1e9
+    set box_x1 0.0
+    foreach load [$gated_net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        lassign [inst_centre [$load getInst]] x y
+        dict lappend groups [nearest_region $regions $x $y] $load
+        set box_x0 [expr {min($box_x0, $x)}]
+        set box_x1 [expr {max($box_x1, $x)}]
+        set box_y0 [expr {min($box_y0, $y)}]
+        set box_y1 [expr {max($box_y1, $y)}]
+    }
+    set across ""
+    dict for {bank box} $banks {
+        lassign $box x0 y0 x1 y1
+        if {$box_y0 <= $y0 && $box_y1 >= $y1 && $box_x0 < $x1 && $box_x1 > $x0} {
+            set across $bank
+        }
+    }
+    if {$across eq "" || [dict size $groups] < 2} {
+        continue
+    }
+    lappend split_gates [$gate getName]
+    set head_net [clock_stage clock_gate_head$gate_index {*}$centre $gated_net]
+    dict for {group_region loads} $groups {
+        set xs 0.0
+        set ys 0.0
+        foreach load $loads {
+            lassign [inst_centre [$load getInst]] x y
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+        }
+        set group_centre [clamp_point [list [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]] \
+            [dict get $regions $group_region]]
+        set path [region_path $regions $region $centre $group_region $group_centre]
+        set tap_net [clock_chain clock_gate${gate_index}_$group_region $path $head_net]
+        foreach load $loads {
+            $load disconnect
+            $load connect $tap_net
+        }
+        set tap [clock_driver_inst $tap_net]
+        dict set ::rfe_gate_taps [$gate getName]/$group_region [list $tap A X]
+        lappend ::rfe_gate_tap_nets [$tap_net getName]
+        puts [format "cts_regions: %-45s %4d sinks in the %s region, tap at (%.0f, %.0f)" [$gate getName] \
+            [llength $loads] $group_region {*}$group_centre]
+    }
+    puts "cts_regions: [$gate getName] has bank $across between its sinks, split by region"
 }
 global_connect
 
@@ -199,8 +328,9 @@ global_connect
 set clock_nets [lmap region [dict keys $region_sinks] {string cat clk_core_$region}]
 lappend clock_nets [[[$block findBTerm clk_reg] getNet] getName]
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [$inst getName] ni $split_gates} {
         lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
+lappend clock_nets {*}$::rfe_gate_tap_nets
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $clock_nets " "]}"
