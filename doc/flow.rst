@@ -425,8 +425,10 @@ just under that where one more stage would overshoot. The root stage nearest the
 The nets of every stage that the tree step inserts are marked as clock nets,
 so that the estimate gives them Metal4's resistance as it does the builder's
 nets (run r20 read the root stage's net 0.2 ns slow as a signal net).
-Port registers still under 2.70 ns get an ``sg13g2_buf_4`` on their clock net
-that drives only them, and each pair's launch registers are brought within
+Port registers still under 2.75 ns get an ``sg13g2_buf_4`` on their clock net
+that drives only them (the floor was 2.70 ns until run r23, whose extraction
+read the drain's video registers, behind five trunk stages and the drain's
+read gate, at 2.619 ns against 2.726 ns on the estimate), and each pair's launch registers are brought within
 0.14 ns of the pair's latest by the same step. Each SRAM group then gets stages
 until it leads the middle of its own launch registers' window by about 1.17 ns
 at the slow corner on the placement estimate, and its last two stages take

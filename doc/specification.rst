@@ -155,8 +155,9 @@ ECO of run r20. Two register groups are narrower than the register skew
 allows and are trimmed by one ``sg13g2_buf_4`` on a clock net, driving only
 the group's early registers there:
 
-* port registers clocked before 2.70 ns on the estimate, which reads the
-  earliest one about 0.05 ns later than extraction does;
+* port registers clocked before 2.75 ns on the estimate, which reads the
+  port registers behind the longest trunks up to 0.11 ns later than
+  extraction does, and the others up to 0.06 ns;
 * each pair's address and write-data registers more than 0.14 ns before the
   pair's latest, so that the pair's lead window fits the 0.3 ns target.
 

@@ -99,11 +99,11 @@ proc delay_early_registers {pins floor name} {
     return [dict size $early]
 }
 
-# port registers under 2.70 ns on the estimate, which reads the earliest one about 0.05 ns later
-# than extraction does
+# port registers under 2.75 ns on the estimate: extraction reads the port registers behind the
+# longest trunks up to 0.11 ns earlier than the estimate, the rest up to 0.06 ns
 set port_nets 0
 for {set round 0} {$round < 3} {incr round} {
-    set delayed [delay_early_registers $port_pins 2.70 clock_port_delay]
+    set delayed [delay_early_registers $port_pins 2.75 clock_port_delay]
     if {$delayed == 0} {
         break
     }
