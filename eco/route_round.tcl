@@ -125,8 +125,8 @@ proc insert_stage {pair} {
 
 # lead edits are tried outside the global router's incremental window and only the chosen ones are
 # made inside it, because a net made and destroyed inside the window crashes the router at its end.
-# A stage moves the lead by about 0.135 ns, so where it overshoots a new drive for one of the two
-# stages ahead of the SRAM clock pins is tried instead.
+# A stage moves the lead by about 0.135 ns, so a new drive for one of the two stages ahead of the
+# SRAM clock pins, which moves it by less, is tried as well.
 proc lead_plan {pairs} {
     set block [ord::get_db_block]
     set plan {}
@@ -165,12 +165,7 @@ proc lead_plan {pairs} {
         if {[[$sram_pin getNet] getName] ne $original_name || [llength [$keep getITerms]] != 3} {
             error "eco_route: pair $pair's SRAM clock net was not restored after the trial stage"
         }
-        if {$new_margin > $margin} {
-            lappend plan [list $pair stage]
-            puts [format "eco_route: pair%d a delay stage gives %.3f to %.3f ns, chosen" $pair $new_least $new_most]
-            continue
-        }
-        puts [format "eco_route: pair%d a delay stage would give %.3f to %.3f ns, not chosen" $pair $new_least $new_most]
+        puts [format "eco_route: pair%d a delay stage would give %.3f to %.3f ns" $pair $new_least $new_most]
 
         set stage [odb_driver [[sta::sta_to_db_pin [get_pins "u_band.g_bank\\\[[expr {2 * $pair}]\\\].u_sram.u_macro/A_CLK"]] getNet]]
         set before ""
@@ -198,7 +193,11 @@ proc lead_plan {pairs} {
             }
             $inst swapMaster [[ord::get_db] findMaster $original]
         }
-        if {[llength $best]} {
+        # the edit that leaves the lead furthest inside the target at both ends is made
+        if {$new_margin > $best_margin} {
+            lappend plan [list $pair stage]
+            puts "eco_route: pair$pair delay stage chosen"
+        } elseif {[llength $best]} {
             lappend plan $best
             puts "eco_route: pair$pair [lindex $best 2] as [lindex $best 3] chosen"
         }
