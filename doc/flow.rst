@@ -403,7 +403,11 @@ it. Before the tree is built the ten SRAM clock pins are taken off the port net
 north band and each pair channel) gets a tap buffer at its sinks' centre and a
 tree of its own, fed by ``sg13g2_buf_16`` trunks from the pin, directly for
 the west zone and the north band and through a hub in the spine for the rest,
-and each clock gate gets its own trunk (``cts_regions.tcl``). A clock gate
+and each clock gate gets its own trunk (``cts_regions.tcl``). A trunk stage
+that feeds more than four trunks, as the hub does, gets a second
+``sg13g2_buf_16`` beside it for the lower half of its loads: in run r24 the
+hub alone drove eight trunk heads over 0.36 pF, and its far loads read
+0.129 ns of slew at the typical corner. A clock gate
 whose registers lie on both sides of a bank feeds a tap in each region that
 holds them, through ``sg13g2_buf_16`` chains that follow the free regions, and
 each tap gets a tree of its own: in run r23 pair 1's registers lay in its
@@ -484,7 +488,19 @@ the router takes round the column can stay over its limit. After a second
 extraction, a second round therefore gives each net still over its limit a
 strong buffer of its own (``sg13g2_buf_4`` 12 um outside the pin edge of an
 SRAM output, ``sg13g2_buf_8`` at any other driver), repairs again, routes the
-changes and extracts once more. A third round of plain repair follows only if
+changes and extracts once more. Between the first and second rounds, each
+pair's SRAM clock lead is read on the extracted wires, and a pair within
+0.03 ns of 1.3 ns or over it gets the edit that leaves its lead furthest
+inside 1.0 to 1.3 ns: a delay stage ahead of its SRAM clock pins as
+``sg13g2_buf_4``, ``_8`` or ``_16``, or a new drive for one of the two stages
+ahead of them (``sram_lead.tcl``, which the ECO's routing round uses too).
+The edits are tried outside the router's incremental window, and only the
+chosen ones are made and routed within it. Run r24, without the round, read
+pairs 0 to 2 at up to 1.294, 1.311 and 1.300 ns, because its routing took
+the register trunk along channel 1 round a detour and slowed the register
+tree by about 0.04 ns against the SRAM branch; on that database the round's
+choice, an ``sg13g2_buf_8`` stage for each, reads them at 1.104 to 1.198,
+1.068 to 1.215 and 1.066 to 1.204 ns. A third round of plain repair follows only if
 a limit, setup or hold still misses. The estimates of placement
 and global routing miss the detours around the bank columns and the clock
 wires' real load: tried on the routed database of run r07, the stage found the

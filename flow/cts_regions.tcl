@@ -322,6 +322,32 @@ foreach iterm $gate_pins {
     }
     puts "cts_regions: [$gate getName] has bank $across between its sinks, split by region"
 }
+# A trunk stage that feeds more than four trunks, as the hub does, gets a second sg13g2_buf_16 beside
+# it that takes over the lower half of its loads: in run r24 one hub stage drove eight trunk heads over
+# 0.36 pF and its far loads read 0.129 ns of slew at the typical corner.
+foreach net [$block getNets] {
+    set driver [clock_driver_inst $net]
+    if {$driver eq "" || ![string match clock_trunk* [$driver getName]]} {
+        continue
+    }
+    set placed {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend placed [list [lindex [inst_centre [$iterm getInst]] 1] $iterm]
+        }
+    }
+    if {[llength $placed] <= 4} {
+        continue
+    }
+    set placed [lsort -real -index 0 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set second_net [clock_stage [$driver getName]_b {*}[inst_centre $driver] [[$driver findITerm A] getNet]]
+    foreach entry [lrange $placed 0 [expr {$half - 1}]] {
+        [lindex $entry 1] disconnect
+        [lindex $entry 1] connect $second_net
+    }
+    puts "cts_regions: [$driver getName] drove [llength $placed] trunks, $half moved to [$driver getName]_b"
+}
 global_connect
 
 # the tree builder works on the region nets, every gated net below them and clk_reg

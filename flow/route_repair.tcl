@@ -141,6 +141,28 @@ rfe_legalize_and_route $pins_before $masters_before
 rfe_extract
 rfe_report round1
 
+# SRAM clock leads on the extracted wires: a pair near or over 1.3 ns gets the lead edit of
+# sram_lead.tcl, routed like a repair, because routing can slow the register tree's trunks more than
+# the SRAM branch (in run r24 by 0.04 ns, which put pair 1 at 1.311 ns). The trial nets are estimated
+# from placement, as they have no global route.
+set ::sram_lead_log route_repair
+source $::env(RFE_FLOW_DIR)/sram_lead.tcl
+est::set_parasitics_src placement
+set lead_edits [lead_plan [lead_pairs]]
+est::set_parasitics_src global_routing
+if {[llength $lead_edits]} {
+    set pins_before [rfe_net_pins]
+    set masters_before [rfe_masters]
+    global_route -start_incremental
+    est::set_parasitics_src placement
+    lead_apply $lead_edits
+    est::set_parasitics_src global_routing
+    rfe_legalize_and_route $pins_before $masters_before
+    rfe_extract
+    rfe_report leads
+    lead_pairs
+}
+
 # round 2 gives each net still over its limit a strong buffer of its own, at the pin edge for an SRAM
 # output and at the driver otherwise. The resizer places its buffers on the straight line between pins,
 # which runs across the bank columns, so nets that detour round a column can stay over.
