@@ -432,8 +432,11 @@ nets (run r20 read the root stage's net 0.2 ns slow as a signal net).
 Port registers still under 2.75 ns get an ``sg13g2_buf_4`` on their clock net
 that drives only them (the floor was 2.70 ns until run r23, whose extraction
 read the drain's video registers, behind five trunk stages and the drain's
-read gate, at 2.619 ns against 2.726 ns on the estimate), and each pair's launch registers are brought within
-0.14 ns of the pair's latest by the same step. Each SRAM group then gets stages
+read gate, at 2.619 ns against 2.726 ns on the estimate), every register more than 0.48 ns before the latest gets one too (run
+r26's tree step put registers at 2.242 to 2.871 ns after the port trims, and
+r24's extraction read the skew 0.05 ns wider than its estimate), and each
+pair's launch registers are brought within 0.14 ns of the pair's latest by
+the same step. Each SRAM group then gets stages
 until it leads the middle of its own launch registers' window by about 1.17 ns
 at the slow corner on the placement estimate, and its last two stages take
 the drives nearest that aim (``cts_delay.tcl``). Sign-off's extraction reads

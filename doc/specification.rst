@@ -151,13 +151,15 @@ is clocked 2.72 to 2.80 ns after the port at the slow corner on the placement
 estimate, which leaves room under the 3.0 ns cap for the trims below, for
 routed branches that detour round a bank column and for the late kit's 12%
 more wire capacitance, which moved the latest register 0.10 ns later in the
-ECO of run r20. Two register groups are narrower than the register skew
-allows and are trimmed by one ``sg13g2_buf_4`` on a clock net, driving only
-the group's early registers there:
+ECO of run r20. Three register groups are trimmed by one ``sg13g2_buf_4``
+on a clock net, driving only the group's early registers there:
 
 * port registers clocked before 2.75 ns on the estimate, which reads the
   port registers behind the longest trunks up to 0.11 ns later than
   extraction does, and the others up to 0.06 ns;
+* every register more than 0.48 ns before the latest, since the port trims
+  can lift the latest register above the root band and extraction has read
+  the register skew up to 0.05 ns wider than the estimate;
 * each pair's address and write-data registers more than 0.14 ns before the
   pair's latest, so that the pair's lead window fits the 0.3 ns target.
 

@@ -114,6 +114,22 @@ lassign [arrival_figures $register_pins] register_mean register_min register_max
 puts [format "cts_delay: port registers delayed on %d clock nets, port registers %.3f to %.3f ns, registers %.3f to %.3f ns, mean %.3f ns" \
     $port_nets $port_min $port_max $register_min $register_max $register_mean]
 
+# registers more than 0.48 ns before the latest get the same trim, in up to two rounds, because the
+# port trims can lift the latest register above the root band and extraction has read the register
+# skew up to 0.05 ns wider than the estimate
+set skew_nets 0
+for {set round 0} {$round < 2} {incr round} {
+    set floor [expr {[lindex [arrival_figures $register_pins] 2] - 0.48}]
+    set delayed [delay_early_registers $register_pins $floor clock_skew_delay]
+    if {$delayed == 0} {
+        break
+    }
+    incr skew_nets $delayed
+}
+lassign [arrival_figures $register_pins] register_mean register_min register_max
+puts [format "cts_delay: early registers delayed on %d clock nets, registers %.3f to %.3f ns, mean %.3f ns" \
+    $skew_nets $register_min $register_max $register_mean]
+
 # SRAM lead: each group's clock pins are held 1.17 ns ahead of the middle of its launch registers'
 # window, by sg13g2_buf_4 stages ahead of the group's last stage. The aim lies 0.02 ns above the
 # middle of the 1.0 to 1.3 ns target, because extraction reads the leads up to about 0.07 ns
