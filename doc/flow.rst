@@ -480,7 +480,9 @@ extraction runs on a written copy in a session of its own
 min-area patches from the database that it extracts. The nets that the repair
 changes are estimated from the global routes. The first round repairs slew,
 capacitance and fanout (15% margin), then setup (0.05 ns margin) and hold
-(0.02 ns margin, setup kept). Setup is repaired every time, because the design
+(0.05 ns margin, setup kept; with 0.02 ns, run r27 left an input-port path
+to ``u_cmd_in.spare_word[72]`` at -0.008 ns at the fast corner on sign-off's
+extraction, where this stage read it above 0.02 ns). Setup is repaired every time, because the design
 repair buffers high fanout with ``sg13g2_buf_1`` where it likes, which cost
 one run 0.76 ns on a write-data path. Only the new and resized cells are legalized:
 every other cell is locked around detailed placement. The wires of every net

@@ -127,9 +127,12 @@ rfe_report before
 
 # round 1 repairs slew, capacitance and fanout, then setup and hold. Setup is repaired after the design
 # repair every time, because the design repair buffers with any size, sg13g2_buf_1 too.
+# Hold keeps 0.05 ns on the routed repair's extraction, since sign-off read an input-port path of
+# run r27 at least 0.028 ns tighter than this stage did (-0.008 ns at the fast corner, where this stage
+# found it above its 0.02 ns margin).
 proc rfe_repair_timing {} {
     repair_timing -setup -setup_margin 0.05
-    repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 }
 set pins_before [rfe_net_pins]
 set masters_before [rfe_masters]
