@@ -244,3 +244,43 @@ Runs
      - 0
      - 635,735 (ECO 661,877)
      - r23_signoff.rst
+   * - t7, t8
+     - e1d9aca, change uncommitted
+     - tree step alone on r23's placement: pair 1's gate split by region
+     -
+     -
+     -
+     -
+     -
+     -
+     - r24_signoff.rst
+   * - r24
+     - 0e9c149
+     - make signoff, frozen part: 28 checks pass (clocks too), 38.51 mW; own clock figures miss (port register 2.625 ns, leads up to 1.311 ns); stopped in the ECO
+     - +0.369
+     - 0.000
+     - +0.026 (fast)
+     - 0
+     - 0
+     - not read
+     - r24_signoff.rst
+   * - r25, r26
+     - e4e4c1f, 17f2f6e, b691709
+     - make signoff, stopped in synthesis (r25) and after the tree step (r26, 0.629 ns of skew on the estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r24_signoff.rst
+   * - r27
+     - 12b26f0
+     - make signoff, frozen part: every own clock figure passes; slack fails on one input-port hold path at fast (-0.008 ns); stopped in the frozen DRC
+     -
+     -
+     - -0.008 (fast)
+     - 0
+     - not run
+     - not read
+     - r24_signoff.rst

@@ -1,0 +1,206 @@
+t7 to r27: pair 1's tree by region, the routed lead round and release 1.1
+==========================================================================
+
+Runs r24 to r27 were ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout with an empty HOME, four threads to the tree and eight after. Trials
+t7 and t8 ran the tree step alone (``do-cts``, four threads) on r23's placed
+database, which r24 reproduced exactly up to the tree step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+     - Outcome
+   * - t7
+     - e1d9aca with the change uncommitted
+     - pair 1's gate split by region, path between regions by hops
+     - the channel 0 group took a five-stage path round the west zone; the
+       split taps joined the global balance and set its target at
+       2.685 ns, so the root took no stage and pairs 0 and 2 led by under
+       1.0 ns; typical clock-pin slew 0.107 ns
+   * - t8
+     - e1d9aca with the change uncommitted
+     - shortest path by length, split taps balanced among themselves first,
+       late branches moved towards the median first
+     - typical slew 0.149 ns at a halftone trim buffer: the median pass left
+       one trunk stage driving 1,200 um; the median pass was taken out
+   * - r24
+     - 0e9c149
+     - pair 1's gate split by region (t8 without the median pass), sign-off's
+       clock-slew rows out of the pending list
+     - frozen database signed off (SIGNOFF PASS rfe, 28 checks); own clock
+       figures missed at four places (below); stopped in its ECO
+   * - r25
+     - e4e4c1f, then 17f2f6e
+     - port trim floor 2.75 ns; ECO lead edit chosen by margin
+     - stopped in synthesis each time, for the next change
+   * - r26
+     - b691709
+     - SRAM lead round in the routed repair, second hub stage
+     - stopped after the tree step: registers 2.242 to 2.871 ns on the
+       estimate, 0.629 ns of skew
+   * - r27
+     - 12b26f0
+     - early-register trim at 0.48 ns under the latest
+     - every own clock figure passed on the frozen database; sign-off's slack
+       check failed on one input-port hold path (-0.008 ns at the fast
+       corner); stopped during the frozen DRC
+   * - r28
+     - 2ec436f
+     - hold margin of the routed repair 0.05 ns
+     - the closing run, below
+
+Pair 1's gated tree
+-------------------
+
+The placement puts pair 1's 128 gated registers in its channel (57), the
+spine (52), the west zone (17) and channel 0 (2). The tree builder took the
+box of all of them, whose centre lies in bank 2, moved the gate from
+(1185, 728) to (836, 474), in the 16 um gap between banks 1 and 2, and put most
+branch points there too, 230 um from their registers on the other side of
+bank 2. No other gate has a bank between its registers.
+
+Since 0e9c149 such a gate drives an ``sg13g2_buf_16`` beside it and, from
+that, a chain of ``sg13g2_buf_16`` stages through the free regions to a tap in
+each region that holds its registers; each tap gets its own tree. On r23's
+placement the tree step printed:
+
+.. code-block:: text
+
+   cts_regions: u_band.g_pair\[1\].u_clock_gate.u_cell          57 sinks in the channel1 region, tap at (759, 713)
+   cts_regions: u_band.g_pair\[1\].u_clock_gate.u_cell          17 sinks in the west region, tap at (388, 670)
+   cts_regions: u_band.g_pair\[1\].u_clock_gate.u_cell          52 sinks in the spine region, tap at (1232, 639)
+   cts_regions: u_band.g_pair\[1\].u_clock_gate.u_cell           2 sinks in the channel0 region, tap at (1167, 246)
+   cts_regions: u_band.g_pair\[1\].u_clock_gate.u_cell has bank 2 between its sinks, split by region
+
+Own clock figures on the placement estimate after the tree step
+(``clock_figures.tcl`` without parasitics, and ``tree_power.tcl`` with the
+activity of r23's workload run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r23
+     - t7
+     - t8
+     - r24
+   * - insertion, slow
+     - 2.858 ns
+     - 2.852 ns
+     - 2.839 ns
+     - 2.858 ns
+   * - register skew, slow
+     - 0.516 ns
+     - 0.364 ns
+     - 0.496 ns
+     - 0.516 ns
+   * - clock-pin slew, typical
+     - 0.199 ns (pair 1 register)
+     - 0.107 ns
+     - 0.149 ns (halftone trim)
+     - 0.120 ns (a trunk head)
+   * - pair leads, slow
+     - 1.098 to 1.263 ns
+     - 0.961 to 1.234 ns
+     - 1.104 to 1.250 ns
+     - 1.098 to 1.260 ns
+   * - clock network power
+     - 10.44 mW
+     - 10.26 mW
+     - 10.28 mW
+     - 10.44 mW
+
+Run r24
+-------
+
+The frozen database passed every sign-off check, the clocks check among them:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: power_mw=38.507 setup_slack_ns=0.36896 hold_slack_ns=0.026176
+
+Its own clock figures on sign-off's extraction missed at the slow corner:
+
+.. code-block:: text
+
+   clock_figures: slow    register_skew                  0.567 ns  limit at most 0.6, margin 0.03  ok
+   clock_figures: slow    port_register_earliest         2.625 ns  limit 2.6 to 3.0, margin 0.03  MISS
+   clock_figures: slow    sram_lead_pair0_most           1.294 ns  limit 1.0 to 1.3, margin 0.03  MISS
+   clock_figures: slow    sram_lead_pair1_most           1.311 ns  limit 1.0 to 1.3, margin 0.03  MISS
+   clock_figures: slow    sram_lead_pair2_most           1.300 ns  limit 1.0 to 1.3, margin 0.03  MISS
+   clock_figures: typical clock_slew_other_pins          0.129 ns  limit at most 0.150, margin 0.03  MISS
+
+Causes, each read on the databases:
+
+* Port registers. Extraction read the drain's video registers, behind five
+  trunk stages and the read gate, 0.11 ns earlier than the estimate (r23:
+  2.619 ns against 2.726 ns), and the other port registers 0.04 to 0.06 ns
+  earlier. The trim floor was 2.70 ns on the estimate. Since e4e4c1f it is
+  2.75 ns.
+* SRAM leads. Against r23, the register trunk along channel 1 was routed on
+  a detour (``clock_trunk_2_net`` 0.085 pF of wire against 0.045 pF, the hub
+  net 0.236 pF against 0.197 pF), which made every branch below the hub about
+  0.04 ns later while the SRAM branch kept its time: pair 0's earliest
+  write-data register went from 2.666 to 2.722 ns, its SRAM clock stayed at
+  1.521 ns. The estimates at the tree step were the same in both runs. Since
+  b691709 the routed repair reads the leads on its extraction and makes the
+  edit that leaves each pair near or over 1.3 ns furthest inside
+  (``sram_lead.tcl``); on r24's database it chose an ``sg13g2_buf_8`` stage
+  for pairs 0 to 2, which read 1.104 to 1.198, 1.068 to 1.215 and 1.066 to
+  1.204 ns.
+* Typical slew. The worst pin was a trunk head on the hub net, which drove
+  eight trunk heads over 0.36 pF. Since b691709 the hub has a second stage
+  for the lower half of its loads.
+
+Run r26's tree step
+-------------------
+
+With the second hub stage the branches arrived earlier, the root took four
+stages instead of five, and the port trims at the new floor lifted the port
+registers to 2.871 ns:
+
+.. code-block:: text
+
+   cts_delay: 4 root delay stages, registers 2.242 to 2.736 ns, mean 2.525 ns, port registers from 2.383 ns
+   cts_delay: port registers delayed on 129 clock nets, port registers 2.750 to 2.871 ns, registers 2.242 to 2.871 ns, mean 2.540 ns
+
+0.629 ns of skew on the estimate, with extraction reading 0.05 ns more, would
+miss the 0.6 ns limit, so the run was stopped. Since 12b26f0 registers more
+than 0.48 ns before the latest get the trim stage too. Run on r26's tree
+database by hand, that step trimmed 29 clock nets and read the registers at
+2.403 to 2.881 ns.
+
+Run r27
+-------
+
+The tree step trimmed 23 clock nets of early registers and read the registers
+at 2.391 to 2.871 ns on the estimate. The routed repair's lead round found no
+pair near 1.3 ns (pairs at 1.080 to 1.264 ns on its extraction) and made no
+edit. On sign-off's extraction every own clock figure passed:
+
+.. code-block:: text
+
+   clock_figures: slow    insertion_max                  2.819 ns  limit at most 3.0, margin 0.03  ok
+   clock_figures: slow    register_skew                  0.477 ns  limit at most 0.6, margin 0.03  ok
+   clock_figures: slow    port_register_earliest         2.660 ns  limit 2.6 to 3.0, margin 0.03  ok
+   clock_figures: slow    port_register_latest           2.819 ns  limit 2.6 to 3.0, margin 0.03  ok
+   clock_figures: slow    sram_lead_pair0_least          1.079 ns  limit 1.0 to 1.3, margin 0.03  ok
+   clock_figures: slow    sram_lead_pair1_most           1.263 ns  limit 1.0 to 1.3, margin 0.03  ok
+   clock_figures: typical clock_slew_other_pins          0.112 ns  limit at most 0.150, margin 0.03  ok
+
+Sign-off's slack check failed at the fast corner in both modes:
+
+.. code-block:: text
+
+   FAIL  slack        37 of 39 items passed
+           fail hold/func/fast_1p32V_m40C: -0.007955 ns (at least 0), cmd_data[72] to u_cmd_in.spare_word[72]$_DFF_P_/D; 2 of 10727 endpoints miss, by 0.01065 ns in all
+
+The capturing register took two port trim stages, so it is clocked 0.12 ns
+later at the fast corner than without them, and the routed repair, with a
+hold margin of 0.02 ns, had read the path above that margin. Since 2ec436f the
+routed repair keeps 0.05 ns of hold margin. The run was stopped during its
+frozen DRC, so that r28 had the machine.
