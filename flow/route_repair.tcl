@@ -125,6 +125,22 @@ estimate_parasitics -global_routing
 rfe_extract
 rfe_report before
 
+# pins over their limit with 3% more wire capacitance at the slow corner: sign-off's extraction of run
+# r28 read one net at 300.3 fF against 300 fF that this stage had read just under its limit
+proc rfe_near_limit_pins {} {
+    set spef [file rootname $::rfe_spef]_slow.spef
+    set guard [file rootname $::rfe_spef]_guard.spef
+    exec sed -e "s/^\\*C_UNIT 1.12 PF\$/*C_UNIT 1.1536 PF/" $spef > $guard
+    if {[catch {exec grep -c "^\\*C_UNIT 1.1536 PF\$" $guard}]} {
+        error "route_repair: the capacitance unit of $guard was not scaled"
+    }
+    read_spef -corner slow $guard
+    set pins [rfe_violating_pins]
+    read_spef -corner slow $spef
+    file delete $guard
+    return $pins
+}
+
 # round 1 repairs slew, capacitance and fanout, then setup and hold. Setup is repaired after the design
 # repair every time, because the design repair buffers with any size, sg13g2_buf_1 too.
 # Hold keeps 0.05 ns on the routed repair's extraction, since sign-off read an input-port path of
@@ -166,10 +182,11 @@ if {[llength $lead_edits]} {
     lead_pairs
 }
 
-# round 2 gives each net still over its limit a strong buffer of its own, at the pin edge for an SRAM
-# output and at the driver otherwise. The resizer places its buffers on the straight line between pins,
-# which runs across the bank columns, so nets that detour round a column can stay over.
-set violating [rfe_violating_pins]
+# round 2 gives each net still over its limit, or within 3% of it, a strong buffer of its own, at the
+# pin edge for an SRAM output and at the driver otherwise. The resizer places its buffers on the
+# straight line between pins, which runs across the bank columns, so nets that detour round a column
+# can stay over.
+set violating [rfe_near_limit_pins]
 if {[llength $violating]} {
     set pins_before [rfe_net_pins]
     set masters_before [rfe_masters]

@@ -1,4 +1,4 @@
-t7 to r27: pair 1's tree by region, the routed lead round and release 1.1
+t7 to r28: pair 1's tree by region, the routed lead round and release 1.1
 ==========================================================================
 
 Runs r24 to r27 were ``make signoff SIGNOFF_ARGS=--record`` from a clean
