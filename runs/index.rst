@@ -284,3 +284,13 @@ Runs
      - not run
      - not read
      - r24_signoff.rst
+   * - r28
+     - 2ec436f
+     - make signoff, frozen part: 27 checks pass, electrical fails on one net at 300.3 fF (300 fF); every own check passes; 38.92 mW
+     - +0.340
+     - 0.000
+     - +0.016 (fast)
+     - 0
+     - 0
+     - 638,903
+     - r24_signoff.rst

@@ -50,7 +50,12 @@ database, which r24 reproduced exactly up to the tree step.
    * - r28
      - 2ec436f
      - hold margin of the routed repair 0.05 ns
-     - the closing run, below
+     - frozen database: every own check passed; sign-off's electrical check
+       failed on one net at 300.3 fF against 300 fF (below)
+   * - r29
+     - 17588d0
+     - routed repair buffers nets within 3% of their limits
+     - running when this record was written
 
 Pair 1's gated tree
 -------------------
@@ -204,3 +209,45 @@ later at the fast corner than without them, and the routed repair, with a
 hold margin of 0.02 ns, had read the path above that margin. Since 2ec436f the
 routed repair keeps 0.05 ns of hold margin. The run was stopped during its
 frozen DRC, so that r28 had the machine.
+
+Run r28
+-------
+
+The tree step was the same as r27's. The routed repair's hold round at
+0.05 ns added 32 cells in its first round, and its lead round again found no
+pair near 1.3 ns. Sign-off of the frozen database:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rfe (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _43362_/Y 300.3 fF (at most 300)
+   PASS  slack        39 of 39 items passed
+   PASS  goals        4 of 4 items passed
+   figures: power_mw=38.923 setup_slack_ns=0.340405 hold_slack_ns=0.016245
+
+The net (``_00177_``, driven by an ``sg13g2_nor2_2``) runs 470 um from a
+placement buffer in pair 3's channel to ``u_band.g_pair[2].write_data[31]``
+in pair 2's, round the right column: 294.0 fF of wire and 6.3 fF of pins on
+the routed repair's own extraction too, whose violator list, read at the pins'
+smaller capacitance, did not show it. Since 17588d0 the repair's second
+round takes its list with 3% more wire capacitance at the slow corner; on
+r28's database that list holds ``_43362_/Y`` and ``_43179_/Y``.
+
+Every own check passed. The clock figures at the slow corner:
+
+.. code-block:: text
+
+   clock_figures: slow    insertion_max                  2.818 ns  limit at most 3.0, margin 0.03  ok
+   clock_figures: slow    register_skew                  0.474 ns  limit at most 0.6, margin 0.03  ok
+   clock_figures: slow    port_register_earliest         2.655 ns  limit 2.6 to 3.0, margin 0.03  ok
+   clock_figures: slow    port_register_latest           2.818 ns  limit 2.6 to 3.0, margin 0.03  ok
+   clock_figures: slow    sram_lead_pair0_least          1.072 ns  limit 1.0 to 1.3, margin 0.03  ok
+   clock_figures: slow    sram_lead_pair1_most           1.258 ns  limit 1.0 to 1.3, margin 0.03  ok
+   clock_figures: slow    clock_slew_other_pins          0.182 ns  limit at most 2.5074, margin 0.03  ok
+
+and sign-off's clock-pin slew at the typical corner was 111.66 ps at
+``u_band.g_pair[1].write_data[41]$_DFF_P_/CLK``. Port timing against the
+neighbours: hold +0.346 ns (command) and +0.413 ns (video) at slow, +0.063
+and +0.114 ns at fast. The worst paths of each mode and corner are in
+``r28_paths_*.txt`` and the layout picture is ``layout_routed.png``.

@@ -2,19 +2,19 @@ name,figure,value
 rfe,bench_cycles,32223
 rfe,bench_span_rate_idle_permille,1000
 rfe,bench_span_rate_permille,750
-rfe,cell_area_um2,635735
+rfe,cell_area_um2,638903
 rfe,core_area_um2,3.68852e+06
 rfe,die_area_um2,3.77466e+06
-rfe,excepted_endpoints,1588
+rfe,excepted_endpoints,1590
 rfe,exceptions,10
-rfe,hold_slack_ns,0.026632
+rfe,hold_slack_ns,0.016245
 rfe,max_delays_ns,8.68
 rfe,period_ns,8.68
-rfe,power_mw,38.5298
-rfe,setup_slack_ns,0.253619
+rfe,power_mw,38.9232
+rfe,setup_slack_ns,0.340405
 rfe,synth_cells,35445
-rfe,timed_endpoints,22176
-rfe,wire_length_um,2.30135e+06
+rfe,timed_endpoints,22177
+rfe,wire_length_um,2.29394e+06
 rfe_eco,bench_cycles,32223
 rfe_eco,bench_span_rate_idle_permille,1000
 rfe_eco,bench_span_rate_permille,750
