@@ -149,7 +149,7 @@ simulated; the cover column names what has been run here since.
      - None. The skew limit applies among registers, and the SRAM clock pins
        are scheduled ahead of them as their own figure, as in release 1.0;
        the paths between them are timed with the lead by sign-off.
-     - sign-off's clocks and slack checks and the own clock figures in run r28
+     - sign-off's clocks and slack checks and the own clock figures in run r29
    * - T2
      - The 2.6 ns lower limit on the port registers fails at the typical and
        fast corners by construction (1.2 to 2.0 ns), and with the neighbours
@@ -159,7 +159,7 @@ simulated; the cover column names what has been run here since.
        At the fast corner the ports are timed against neighbour trees scaled
        by the block's own register mean, since the neighbours' trees speed up
        with the corner as the block's does.
-     - own checks ``port-timing`` and ``eco-ports`` in run r28
+     - own checks ``port-timing`` and ``eco-ports`` in run r29
    * - T3
      - The tile and mask SRAMs have no lead window, and with launch registers
        spread over 0.57 ns their earliest lead of 0.87 ns leaves DIN hold
@@ -167,7 +167,7 @@ simulated; the cover column names what has been run here since.
      - medium
      - Both are lead groups in the flow, with the same 0.14 ns launch trim and
        the same 1.17 ns aim as the pairs; their hold is timed by sign-off.
-     - ``cts_delay`` log and sign-off's hold at the fast and slow corners in run r28
+     - ``cts_delay`` log and sign-off's hold at the fast and slow corners in run r29
    * - T4
      - The SRAM branch can only be slowed, so a lead under the aim cannot be
        raised; with two root stages the lead starts at 0.96 ns extracted.
@@ -175,7 +175,7 @@ simulated; the cover column names what has been run here since.
      - The SRAM branch bypasses the root delay and is built from its own
        ``sg13g2_buf_16`` trunk, so it starts ahead of the aim and takes delay
        stages down to it. A group that took none is printed by the tree step.
-     - ``cts_delay`` log (delay stages for every group) in run r28
+     - ``cts_delay`` log (delay stages for every group) in run r29
    * - T5
      - The steps are coarser than the bands: an ``sg13g2_buf_4`` SRAM stage
        moves the lead by 0.124 ns and a root stage the latest register by
@@ -186,27 +186,27 @@ simulated; the cover column names what has been run here since.
        is nearest the aim. A root stage that puts the latest register over 2.80 ns is taken out,
        and the trims then lift the early port and launch registers.
      - own clock figures at the CTS stage (run r19) and on the routed
-       databases (run r28)
+       databases (run r29)
    * - T6
      - One trim stage adds about 0.125 ns, so a port register at 2.45 ns stays
        under the window.
      - medium
      - The trims drive only the early registers of a clock net and repeat up
        to three rounds.
-     - ``cts_delay`` log and own clock figures in runs r19 and r28
+     - ``cts_delay`` log and own clock figures in runs r19 and r29
    * - T7
      - With 5% OCV a 2.88 ns insertion reads 3.02 ns derated.
      - medium
      - None. The cap is the nominal insertion delay, as sign-off's clocks
        check and the own figures read it; derates apply to the timed paths.
-     - sign-off's clocks check in run r28
+     - sign-off's clocks check in run r29
    * - T8
      - A scan chain that hops from ``clk_reg`` to ``clk_core`` misses shift
        hold by 1.1 to 1.8 ns with the deeper tree.
      - medium
      - None needed. No chain mixes clocks (chain 8 is on ``clk_reg``), as the
        chapter Implementation states.
-     - own check ``scan-flush`` and sign-off's shift-mode hold in run r28
+     - own check ``scan-flush`` and sign-off's shift-mode hold in run r29
    * - T9
      - A clock gate driving eight ``sg13g2_buf_8`` and 400 um has 0.67 ns of
        delay and 0.77 ns of slew.
@@ -214,7 +214,7 @@ simulated; the cover column names what has been run here since.
      - The tree builder buffers every gated net from the gate's output, so a
        gate drives one branch buffer, and the slew at every clock pin is a
        figure with a limit.
-     - own clock figures (clock-pin slew) in run r28
+     - own clock figures (clock-pin slew) in run r29
    * - T10
      - Internal power per buffer was quoted as measured averages (10 and
        5 uW) rather than at full clock activity (16.7 and 8.6 uW), the

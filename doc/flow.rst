@@ -418,7 +418,7 @@ brought to the latest of them, and the branches are then held within 80 ps of
 the latest one (``cts_balance.tcl``). Trial t7 at the tree step read the
 worst clock-pin slew at 0.107 ns at the typical corner on the estimate,
 against 0.199 ns at one of pair 1's registers for r23's tree (run record
-"t7 to r28"). The SRAM
+"t7 to r29"). The SRAM
 branch has its own trunk to the hub and one chain to each pair channel and to
 each north SRAM (``cts_sram_branch.tcl``). The tree builder fills each region
 and each gated branch with ``sg13g2_buf_8`` levels every 200 um and

@@ -294,3 +294,13 @@ Runs
      - 0
      - 638,903
      - r24_signoff.rst
+   * - r29
+     - 17588d0
+     - make signoff, frozen part: SIGNOFF PASS rfe (28 checks), every own check passes; 38.94 mW
+     - +0.378
+     - 0.000
+     - +0.014 (fast)
+     - 0
+     - 0
+     - 638,926
+     - r24_signoff.rst

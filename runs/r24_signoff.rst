@@ -1,4 +1,4 @@
-t7 to r28: pair 1's tree by region, the routed lead round and release 1.1
+t7 to r29: pair 1's tree by region, the routed lead round and release 1.1
 ==========================================================================
 
 Runs r24 to r27 were ``make signoff SIGNOFF_ARGS=--record`` from a clean
@@ -55,7 +55,8 @@ database, which r24 reproduced exactly up to the tree step.
    * - r29
      - 17588d0
      - routed repair buffers nets within 3% of their limits
-     - running when this record was written
+     - frozen database signed off (SIGNOFF PASS rfe, 28 checks), every own
+       check passing; the ECO part was running when this record was written
 
 Pair 1's gated tree
 -------------------
@@ -250,4 +251,39 @@ and sign-off's clock-pin slew at the typical corner was 111.66 ps at
 ``u_band.g_pair[1].write_data[41]$_DFF_P_/CLK``. Port timing against the
 neighbours: hold +0.346 ns (command) and +0.413 ns (video) at slow, +0.063
 and +0.114 ns at fast. The worst paths of each mode and corner are in
-``r28_paths_*.txt`` and the layout picture is ``layout_routed.png``.
+``r28_paths_*.txt`` and the layout picture was drawn from it, then replaced by r29's.
+
+Run r29
+-------
+
+The tree step was the same as r27's and r28's. The routed repair's second
+round, with the 3% guard, buffered 14 nets. Sign-off of the frozen database:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: power_mw=38.937 setup_slack_ns=0.378455 hold_slack_ns=0.014305
+
+The worst capacitance is 291.7 fF of 300 fF at
+``u_band.g_pair[0].read_data[23]$_DFF_P_/Q``, the worst SRAM input slew
+0.5545 ns of 0.5952 ns, the clock-pin slew at the typical corner 111.64 ps.
+Every own check passed:
+
+.. code-block:: text
+
+   clock_figures: slow    insertion_max                  2.819 ns  limit at most 3.0, margin 0.03  ok
+   clock_figures: slow    register_skew                  0.457 ns  limit at most 0.6, margin 0.03  ok
+   clock_figures: slow    port_register_earliest         2.658 ns  limit 2.6 to 3.0, margin 0.03  ok
+   clock_figures: slow    port_register_latest           2.819 ns  limit 2.6 to 3.0, margin 0.03  ok
+   clock_figures: slow    sram_lead_pair0_least          1.072 ns  limit 1.0 to 1.3, margin 0.03  ok
+   clock_figures: slow    sram_lead_pair1_most           1.263 ns  limit 1.0 to 1.3, margin 0.03  ok
+   clock_figures: typical clock_slew_other_pins          0.112 ns  limit at most 0.150, margin 0.03  ok
+   port_timing: slow  command  hold  worst slack   0.347 ns  ok
+   port_timing: slow  video    hold  worst slack   0.422 ns  ok
+   port_timing: fast  command  hold  worst slack   0.064 ns  ok
+   port_timing: fast  video    hold  worst slack   0.116 ns  ok
+
+Power by class on the sustained workload: clock network 10.52 mW,
+sequential 14.50 mW, SRAMs 10.83 mW, combinational 3.08 mW, 38.94 mW in all.
+The worst paths of each mode and corner are in ``r29_paths_*.txt``, and the
+layout picture ``layout_routed.png`` is drawn from r29's frozen database.

@@ -2,16 +2,16 @@ name,figure,value
 rfe,bench_cycles,32223
 rfe,bench_span_rate_idle_permille,1000
 rfe,bench_span_rate_permille,750
-rfe,cell_area_um2,638903
+rfe,cell_area_um2,638926
 rfe,core_area_um2,3.68852e+06
 rfe,die_area_um2,3.77466e+06
 rfe,excepted_endpoints,1590
 rfe,exceptions,10
-rfe,hold_slack_ns,0.016245
+rfe,hold_slack_ns,0.014305
 rfe,max_delays_ns,8.68
 rfe,period_ns,8.68
-rfe,power_mw,38.9232
-rfe,setup_slack_ns,0.340405
+rfe,power_mw,38.9366
+rfe,setup_slack_ns,0.378455
 rfe,synth_cells,35445
 rfe,timed_endpoints,22177
 rfe,wire_length_um,2.29394e+06

@@ -7,9 +7,9 @@ one span per line, fills the spans with a brush, tile and halftone mask under
 any ROP3 code into a two-buffer band memory of eight 512x64 SRAMs, and drains
 finished 16-line bands of 8,192 pixels to the video formatter. It is built
 for 115.2 MHz on IHP SG13G2, flat, with ten SRAM macros and 40,486 standard
-cells after routing (run r28), of which 22,377 are logic.
+cells after routing (run r29), of which 22,377 are logic.
 
-![routed layout of run r28, one colour a unit](runs/layout_routed.png)
+![routed layout of run r29, one colour a unit](runs/layout_routed.png)
 
 **Release 1.0** is commit 1eb6cac. In a checkout of that commit holding run
 r17's databases, `signoff run signoff/rfe.toml --release` gave
@@ -34,15 +34,15 @@ the SRAM leads on its extraction and corrects a pair near 1.3 ns, keeps
 0.05 ns of hold margin and, since 17588d0, buffers nets within 3% of their
 limits.
 
-Run r28 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-2ec436f) gave 38.92 mW for the frozen database, and every own check passed,
-the clock figures among them. Sign-off passed 27 checks and failed one:
-electrical, where one net stood at 300.3 fF against its 300 fF limit at the
-slow corner, which the routed repair had read just under the limit. Commit
-17588d0 makes the routed repair buffer nets within 3% of their limits; on
-r28's database that guard finds the net. Run r29, a `make signoff` from
-17588d0, and r28's ECO part had not finished when this was written; the ECO
-column below is still r23's. Release 1.1 is not made.
+Run r29 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+17588d0) gave `SIGNOFF PASS rfe` for the frozen database (28 checks) at
+38.94 mW on the sustained workload, with every own check passing, the clock
+figures among them with their 0.03 ns margins. Its ECO part had not finished
+when this was written; the ECO column below is still r23's, and the release
+runs (`signoff run --release`) and the views have not been run on r29's
+databases. Run r28, one commit earlier, failed sign-off's electrical check
+on one net at 300.3 fF against 300 fF, which 17588d0 mends. Release 1.1 is
+not made.
 
 The outline is fixed at a die of 2,447.52 x 1,542.24 um, and the macros,
 pins and pin order are those of release 1.0.
@@ -56,22 +56,22 @@ kit's for the ECO database. The clock and port figures come from the own
 scripts on the same parasitics; the own clock figures keep 0.03 ns inside
 each window. Release 1.0's figures are in run r17's record.
 
-| Target (specification) | Limit | Frozen database (r28, 2ec436f) | ECO database (r23, ECO stages of 95a1a15) |
+| Target (specification) | Limit | Frozen database (r29, 17588d0) | ECO database (r23, ECO stages of 95a1a15) |
 | --- | --- | --- | --- |
-| power on the sustained workload, typical corner | <= 42 mW | 38.92 mW | 39.48 mW |
-| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.340 ns func, +4.146 ns shift; typical +2.166, fast +2.906 | +0.483 ns func, +4.969 shift; typical +2.062, fast +2.844 |
-| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.110, +0.056, +0.016 ns, both modes | +0.124, +0.073, +0.029 ns, both modes |
-| electrical: slew, capacitance (SRAM data out 64 fF), fanout 8 | none over | **one net at 300.3 fF against 300 fF at slow (fails)**; slew and fanout none over | none over; worst SRAM output 37.78 fF |
-| clk_core insertion delay | <= 3.0 ns | 2.818 slow, 1.767 typical, 1.211 fast | **3.054 slow (open)**, 1.921 typical, 1.291 fast |
-| clk_core register skew | <= 0.6 ns | 0.474 slow, 0.289 typical, 0.212 fast | **0.651 slow (open)**, 0.399 typical, 0.259 fast |
-| port registers against the register mean | within 0.4 ns | +0.150 to +0.313 ns at slow | -0.026 to +0.260 ns at slow |
-| port register arrival, slow | 2.6 to 3.0 ns | 2.655 to 2.818 ns | 2.710 to 2.944 ns |
-| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | pair 0 1.072 to 1.238, pair 1 1.126 to 1.258, pair 2 1.092 to 1.166, pair 3 1.098 to 1.234 ns | pair 0 1.040 to 1.158, pair 2 1.027 to 1.160 (0.027 ns inside the lower end), pair 3 1.125 to 1.241 ns; **pair 1: 1.066 to 1.355 ns (open)** |
-| port hold against the neighbours' 3.0 ns trees | slack >= 0 | +0.346 (command), +0.413 (video) slow; +0.063, +0.114 fast | +0.621, +0.471 slow; +0.186, +0.168 fast (`make eco-checks`) |
-| clock-pin slew, typical | <= 150 ps | 111.7 ps | **221.3 ps on 16 of pair 1's registers (open)** |
+| power on the sustained workload, typical corner | <= 42 mW | 38.94 mW | 39.48 mW |
+| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.378 ns func, +4.133 ns shift; typical +2.184, fast +2.914 | +0.483 ns func, +4.969 shift; typical +2.062, fast +2.844 |
+| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.116, +0.060, +0.014 ns, both modes | +0.124, +0.073, +0.029 ns, both modes |
+| electrical: slew, capacitance (SRAM data out 64 fF), fanout 8 | none over | none over, every mode and corner; worst 291.7 fF of 300 fF, SRAM input slew 0.555 of 0.595 ns | none over; worst SRAM output 37.78 fF |
+| clk_core insertion delay | <= 3.0 ns | 2.819 slow, 1.770 typical, 1.213 fast | **3.054 slow (open)**, 1.921 typical, 1.291 fast |
+| clk_core register skew | <= 0.6 ns | 0.457 slow, 0.280 typical, 0.206 fast | **0.651 slow (open)**, 0.399 typical, 0.259 fast |
+| port registers against the register mean | within 0.4 ns | +0.146 to +0.307 ns at slow | -0.026 to +0.260 ns at slow |
+| port register arrival, slow | 2.6 to 3.0 ns | 2.658 to 2.819 ns | 2.710 to 2.944 ns |
+| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | pair 0 1.072 to 1.241, pair 1 1.130 to 1.263, pair 2 1.090 to 1.164, pair 3 1.100 to 1.239 ns | pair 0 1.040 to 1.158, pair 2 1.027 to 1.160 (0.027 ns inside the lower end), pair 3 1.125 to 1.241 ns; **pair 1: 1.066 to 1.355 ns (open)** |
+| port hold against the neighbours' 3.0 ns trees | slack >= 0 | +0.347 (command), +0.422 (video) slow; +0.064, +0.116 fast | +0.621, +0.471 slow; +0.186, +0.168 fast (`make eco-checks`) |
+| clock-pin slew, typical | <= 150 ps | 111.6 ps | **221.3 ps on 16 of pair 1's registers (open)** |
 | command and video link budgets (3.5 and 4.3 ns, video 40 fF) | met | sdc check passes | sdc check passes |
 | register port budget | 20 ns each way | sdc check passes | sdc check passes |
-| hold buffers | < 8% of cell area | 273, 0.70% | 481, 0.66% |
+| hold buffers | < 8% of cell area | 272, 0.70% | 481, 0.66% |
 | banned cells of the late kit | none on the ECO database | present, as the kit then allowed | 0 (12,017 on the frozen database) |
 | macros, outline, pins, pin order | unchanged by the ECO |  | sign-off's frozen check and `make eco-macros` pass |
 | outline | die at most 3,774,700 um² | 2,447.52 x 1,542.24 um, 3,774,663 um² (fixed) | same |
@@ -79,10 +79,10 @@ each window. Release 1.0's figures are in run r17's record.
 | pin sides | cmd, reg, clocks, resets, scan west; vid east | every pin in its planned place | pin-order check |
 | signal layers | Metal1 to Metal5 | routing check passes | routing check passes |
 | grid layers | Metal5 and TopMetal1, nothing on TopMetal2 | as required; grid check passes | same |
-| static IR drop per rail | <= 3% | 0.133% (1.6 mV) VDD, 0.078% VSS | 0.137% (1.64 mV) VDD, 0.081% VSS |
+| static IR drop per rail | <= 3% | 0.132% (1.59 mV) VDD, 0.078% VSS | 0.137% (1.64 mV) VDD, 0.081% VSS |
 | DRC and LVS | no marker | pass (main and extra rules), no router marker, no antenna violation | pass |
 | equivalence | equivalent | RTL to netlist passes (4,982 registers, 101 outputs) | ECO netlist to frozen netlist passes |
-| size | about 31,000 instances (estimate), ten SRAMs | 40,486 standard cells: logic 22,377, scan flops 4,982, clock tree 1,556, timing repair 4,693, hold 273, ties 6,426, diodes 179 | 40,936 standard cells: hold 481, timing repair 4,848 |
+| size | about 31,000 instances (estimate), ten SRAMs | 40,486 standard cells: logic 22,377, scan flops 4,982, clock tree 1,556, timing repair 4,694, hold 272, ties 6,426, diodes 179 | 40,936 standard cells: hold 481, timing repair 4,848 |
 | long-span rate, drain active / idle | >= 750 / >= 1000 permille | 750 / 1000 | 750 / 1000 |
 | bench, coverage, mutants, gate simulation | pass, 90% lines and branches | pass; 100% lines and branches; mutants 100%, control 95% | pass |
 
@@ -94,12 +94,12 @@ Power by sign-off's classes on the sustained workload, typical corner:
 | release 1.0 ECO (r17, fe5fe47) | 21.83 mW | 16.23 mW | 10.83 mW | 3.62 mW | 52.52 mW |
 | frozen (r23, 0ecf06f) | 10.11 mW | 14.51 mW | 10.83 mW | 3.08 mW | 38.53 mW |
 | ECO (r23, ECO stages of 95a1a15) | 10.48 mW | 14.66 mW | 10.83 mW | 3.51 mW | 39.48 mW |
-| frozen (r28, 2ec436f) | 10.51 mW | 14.50 mW | 10.83 mW | 3.08 mW | 38.92 mW |
+| frozen (r29, 17588d0) | 10.52 mW | 14.50 mW | 10.83 mW | 3.08 mW | 38.94 mW |
 
 The clock network fell by more than half with the sized tree, and the
 sequential power by 1.5 mW with the four new clock gates, whose 338 flops
-drew 1.55 mW ungated in r17 (`make gating-figures`). r28's clock network is
-0.40 mW above r23's: its tree has 1,556 cells against 1,417, most of them the
+drew 1.55 mW ungated in r17 (`make gating-figures`). r29's clock network is
+0.41 mW above r23's: its tree has 1,556 cells against 1,417, most of them the
 `sg13g2_buf_4` trims of port and early registers.
 
 ## Late kit update (ECO)
@@ -144,22 +144,17 @@ with the block, and `make pin-order-check` compares the pin order
 
 ## Weaknesses and items left alone
 
-- The frozen database of r28 fails sign-off's electrical check on one net,
-  `_43362_/Y` (`sg13g2_nor2_2`), at 300.3 fF against 300 fF at the slow
-  corner: a 470 um net from pair 3's channel to a pair 2 write-data register
-  that the router takes round the right column. The routed repair read it
-  just under its limit. The guard of 17588d0 is not yet proved by a whole run.
 - The tree is built on the placement estimate, and extraction differs by
   branch: it read the drain's video registers, behind five trunk stages,
   0.11 ns earlier than the estimate (r23), and a trunk that the router took
   round a detour made every branch below the hub about 0.04 ns later (r24).
   The port trim floor of 2.75 ns, the early-register trim and the routed
-  repair's lead round absorb these; r28's figures keep their margins, the
-  closest being the earliest port register at 2.655 ns (0.025 ns above the
-  margin) and the skew at 0.474 ns.
+  repair's lead round absorb these; r29's figures keep their margins, the
+  closest being the earliest port register at 2.658 ns (0.028 ns above the
+  margin).
 - The routed repair's own timing read the `cmd_ready` output's hold at the
-  fast corner at -0.005 ns in r28, which its hold repair does not mend,
-  while sign-off read every output's hold at the fast corner at +0.160 ns or
+  fast corner at -0.010 ns in r29, which its hold repair does not mend,
+  while sign-off read every output's hold at the fast corner at +0.162 ns or
   more. Where the two differ for this output was not looked into.
 - The mutant draw of `--seed 3` fails its 85% bar on the 1.1 RTL (25 of 30),
   because two equivalence proofs in code that the gates did not change now
