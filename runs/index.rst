@@ -296,11 +296,11 @@ Runs
      - r24_signoff.rst
    * - r29
      - 17588d0
-     - make signoff, frozen part: SIGNOFF PASS rfe (28 checks), every own check passes; 38.94 mW
-     - +0.378
+     - make signoff: SIGNOFF PASS rfe (28 checks) and rfe_eco (29 checks), every own check and every ECO check but eco-clock (typical clock-pin slew 136.3 ps on the ECO database) pass; 38.94 mW, ECO 39.87 mW; both release runs and the views pass
+     - +0.378 (ECO +0.606)
      - 0.000
-     - +0.014 (fast)
+     - +0.014 (ECO +0.007, fast)
      - 0
      - 0
-     - 638,926
+     - 638,926 (ECO 663,664)
      - r24_signoff.rst

@@ -55,8 +55,9 @@ database, which r24 reproduced exactly up to the tree step.
    * - r29
      - 17588d0
      - routed repair buffers nets within 3% of their limits
-     - frozen database signed off (SIGNOFF PASS rfe, 28 checks), every own
-       check passing; the ECO part was running when this record was written
+     - both databases signed off (SIGNOFF PASS rfe, 28 checks, and
+       rfe_eco, 29 checks); every own check and every ECO check but
+       ``eco-clock`` passed; release runs and views passed in its checkout
 
 Pair 1's gated tree
 -------------------
@@ -287,3 +288,51 @@ Power by class on the sustained workload: clock network 10.52 mW,
 sequential 14.50 mW, SRAMs 10.83 mW, combinational 3.08 mW, 38.94 mW in all.
 The worst paths of each mode and corner are in ``r29_paths_*.txt``, and the
 layout picture ``layout_routed.png`` is drawn from r29's frozen database.
+
+r29's ECO
+---------
+
+The ECO ran from r29's frozen database within the same ``make signoff``. Its
+routing round read the leads at up to 1.27 ns and chose a new drive for pair
+0's and pair 3's last stages and an ``sg13g2_buf_8`` stage for pair 1
+(``sram_lead.tcl``), which left the pairs at 1.057 to 1.248 ns after
+rerouting. Sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfe_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   figures: power_mw=39.867 setup_slack_ns=0.605679 hold_slack_ns=0.007071
+
+ECO checks: ``eco-banned`` (0 banned of 174,483 instances, 12,068 on the
+frozen database), ``eco-layout`` (hold buffers 0.640% of cell area),
+``eco-ports`` (hold +0.420 and +0.380 ns at slow, +0.105 and +0.126 ns at
+fast) and ``eco-macros`` passed. ``eco-clock`` missed one margin:
+
+.. code-block:: text
+
+   clock_figures: slow    insertion_max                  2.856 ns  limit at most 3.0, margin 0.03  ok
+   clock_figures: slow    register_skew                  0.447 ns  limit at most 0.6, margin 0.03  ok
+   clock_figures: slow    port_register_earliest         2.704 ns  limit 2.6 to 3.0, margin 0.03  ok
+   clock_figures: slow    port_register_latest           2.856 ns  limit 2.6 to 3.0, margin 0.03  ok
+   clock_figures: typical clock_slew_other_pins          0.136 ns  limit at most 0.150, margin 0.03  MISS
+   clock_figures: typical worst clock slews at u_band.g_bank[1].u_sram.u_macro/A_CLK and u_band.g_pair[1].write_data[40]$_DFF_P_/CLK
+
+Sign-off's clocks check read the same pin at 136.29 ps against its 150 ps
+limit and passed. It stands in ``signoff/pending`` as ``eco-clock``.
+
+Release runs and views
+----------------------
+
+In r29's checkout, holding its databases and the ``runs/signoff.csv`` that
+its ``--record`` wrote:
+
+.. code-block:: text
+
+   signoff run signoff/rfe.toml --release -D variant=base          SIGNOFF PASS rfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff run signoff/rfe_eco.toml --release -D start=base        SIGNOFF PASS rfe_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   make views views-check pin-order-check VIEW_DATABASES=base      views-check: base PASS, pin_order: PASS
+   make views views-check pin-order-check VIEW_DATABASES=eco       views-check: eco PASS, pin_order: PASS
+
+The ECO release run started while ``make signoff``'s own ECO sign-off was
+still in its DRC; its record check read ``runs/signoff.csv`` after that run
+had written the ECO row.

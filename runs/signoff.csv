@@ -18,16 +18,16 @@ rfe,wire_length_um,2.29394e+06
 rfe_eco,bench_cycles,32223
 rfe_eco,bench_span_rate_idle_permille,1000
 rfe_eco,bench_span_rate_permille,750
-rfe_eco,cell_area_um2,661877
+rfe_eco,cell_area_um2,663664
 rfe_eco,core_area_um2,3.68852e+06
 rfe_eco,die_area_um2,3.77466e+06
-rfe_eco,excepted_endpoints,1588
+rfe_eco,excepted_endpoints,1590
 rfe_eco,exceptions,10
-rfe_eco,hold_slack_ns,0.028839
+rfe_eco,hold_slack_ns,0.007071
 rfe_eco,max_delays_ns,8.68
 rfe_eco,period_ns,8.68
-rfe_eco,power_mw,39.4841
-rfe_eco,setup_slack_ns,0.48343
+rfe_eco,power_mw,39.8667
+rfe_eco,setup_slack_ns,0.605679
 rfe_eco,synth_cells,35445
-rfe_eco,timed_endpoints,22176
-rfe_eco,wire_length_um,2.34048e+06
+rfe_eco,timed_endpoints,22177
+rfe_eco,wire_length_um,2.33035e+06

@@ -34,15 +34,22 @@ the SRAM leads on its extraction and corrects a pair near 1.3 ns, keeps
 0.05 ns of hold margin and, since 17588d0, buffers nets within 3% of their
 limits.
 
-Run r29 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-17588d0) gave `SIGNOFF PASS rfe` for the frozen database (28 checks) at
-38.94 mW on the sustained workload, with every own check passing, the clock
-figures among them with their 0.03 ns margins. Its ECO part had not finished
-when this was written; the ECO column below is still r23's, and the release
-runs (`signoff run --release`) and the views have not been run on r29's
-databases. Run r28, one commit earlier, failed sign-off's electrical check
-on one net at 300.3 fF against 300 fF, which 17588d0 mends. Release 1.1 is
-not made.
+Run r29, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+17588d0, gave `SIGNOFF PASS rfe` (28 checks) and `SIGNOFF PASS rfe_eco`
+(29 checks, the frozen check and equivalence among them), at 38.94 mW and
+39.87 mW on the sustained workload against 51.42 and 52.52 mW in release
+1.0. Every own check passed, and every ECO check but `eco-clock`. In r29's
+checkout, `signoff run signoff/rfe.toml --release` gave `SIGNOFF PASS rfe`
+(29 checks) and `signoff run signoff/rfe_eco.toml --release` gave
+`SIGNOFF PASS rfe_eco` (30 checks), and `make views views-check
+pin-order-check` passed for both databases. `eco-clock` misses one margin:
+the clock-pin slew at the typical corner is 136.3 ps at one of pair 1's
+write-data registers on the ECO database, under sign-off's 150 ps limit but
+within the 0.03 ns margin that the clock figures keep (120 ps), while the
+frozen database reads 111.6 ps. It stands in `signoff/pending`. Two changes
+aimed at the clock-pin slew (pair 1's tree by region, the second hub stage),
+so release 1.1 is not named yet: the miss has not had the three attempts
+after which it may be released as listed.
 
 The outline is fixed at a die of 2,447.52 x 1,542.24 um, and the macros,
 pins and pin order are those of release 1.0.
@@ -56,33 +63,33 @@ kit's for the ECO database. The clock and port figures come from the own
 scripts on the same parasitics; the own clock figures keep 0.03 ns inside
 each window. Release 1.0's figures are in run r17's record.
 
-| Target (specification) | Limit | Frozen database (r29, 17588d0) | ECO database (r23, ECO stages of 95a1a15) |
+| Target (specification) | Limit | Frozen database (r29, 17588d0) | ECO database (r29, 17588d0) |
 | --- | --- | --- | --- |
-| power on the sustained workload, typical corner | <= 42 mW | 38.94 mW | 39.48 mW |
-| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.378 ns func, +4.133 ns shift; typical +2.184, fast +2.914 | +0.483 ns func, +4.969 shift; typical +2.062, fast +2.844 |
-| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.116, +0.060, +0.014 ns, both modes | +0.124, +0.073, +0.029 ns, both modes |
-| electrical: slew, capacitance (SRAM data out 64 fF), fanout 8 | none over | none over, every mode and corner; worst 291.7 fF of 300 fF, SRAM input slew 0.555 of 0.595 ns | none over; worst SRAM output 37.78 fF |
-| clk_core insertion delay | <= 3.0 ns | 2.819 slow, 1.770 typical, 1.213 fast | **3.054 slow (open)**, 1.921 typical, 1.291 fast |
-| clk_core register skew | <= 0.6 ns | 0.457 slow, 0.280 typical, 0.206 fast | **0.651 slow (open)**, 0.399 typical, 0.259 fast |
-| port registers against the register mean | within 0.4 ns | +0.146 to +0.307 ns at slow | -0.026 to +0.260 ns at slow |
-| port register arrival, slow | 2.6 to 3.0 ns | 2.658 to 2.819 ns | 2.710 to 2.944 ns |
-| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | pair 0 1.072 to 1.241, pair 1 1.130 to 1.263, pair 2 1.090 to 1.164, pair 3 1.100 to 1.239 ns | pair 0 1.040 to 1.158, pair 2 1.027 to 1.160 (0.027 ns inside the lower end), pair 3 1.125 to 1.241 ns; **pair 1: 1.066 to 1.355 ns (open)** |
-| port hold against the neighbours' 3.0 ns trees | slack >= 0 | +0.347 (command), +0.422 (video) slow; +0.064, +0.116 fast | +0.621, +0.471 slow; +0.186, +0.168 fast (`make eco-checks`) |
-| clock-pin slew, typical | <= 150 ps | 111.6 ps | **221.3 ps on 16 of pair 1's registers (open)** |
+| power on the sustained workload, typical corner | <= 42 mW | 38.94 mW | 39.87 mW |
+| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.378 ns func, +4.133 ns shift; typical +2.184, fast +2.914 | +0.606 ns func, +4.733 shift; typical +2.104, fast +2.867 |
+| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.116, +0.060, +0.014 ns, both modes | +0.076, +0.047, +0.007 ns, both modes |
+| electrical: slew, capacitance (SRAM data out 64 fF), fanout 8 | none over | none over, every mode and corner; worst 291.7 fF of 300 fF, SRAM input slew 0.555 of 0.595 ns | none over; worst 283.6 fF of 300 fF, SRAM input slew 0.570 of 0.595 ns |
+| clk_core insertion delay | <= 3.0 ns | 2.819 slow, 1.770 typical, 1.213 fast | 2.856 slow, 1.816 typical, 1.233 fast |
+| clk_core register skew | <= 0.6 ns | 0.457 slow, 0.280 typical, 0.206 fast | 0.447 slow, 0.294 typical, 0.207 fast |
+| port registers against the register mean | within 0.4 ns | +0.146 to +0.307 ns at slow | +0.141 to +0.292 ns at slow |
+| port register arrival, slow | 2.6 to 3.0 ns | 2.658 to 2.819 ns | 2.704 to 2.856 ns |
+| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | pair 0 1.072 to 1.241, pair 1 1.130 to 1.263, pair 2 1.090 to 1.164, pair 3 1.100 to 1.239 ns | pair 0 1.080 to 1.247, pair 1 1.057 to 1.205, pair 2 1.127 to 1.198, pair 3 1.078 to 1.248 ns |
+| port hold against the neighbours' 3.0 ns trees | slack >= 0 | +0.347 (command), +0.422 (video) slow; +0.064, +0.116 fast | +0.420, +0.380 slow; +0.105, +0.126 fast (`make eco-checks`) |
+| clock-pin slew, typical | <= 150 ps | 111.6 ps | 136.3 ps, **0.014 ns under the limit against the 0.03 ns margin (open)** |
 | command and video link budgets (3.5 and 4.3 ns, video 40 fF) | met | sdc check passes | sdc check passes |
 | register port budget | 20 ns each way | sdc check passes | sdc check passes |
-| hold buffers | < 8% of cell area | 272, 0.70% | 481, 0.66% |
-| banned cells of the late kit | none on the ECO database | present, as the kit then allowed | 0 (12,017 on the frozen database) |
+| hold buffers | < 8% of cell area | 272, 0.70% | 0.64% of cell area |
+| banned cells of the late kit | none on the ECO database | present, as the kit then allowed | 0 (12,068 on the frozen database) |
 | macros, outline, pins, pin order | unchanged by the ECO |  | sign-off's frozen check and `make eco-macros` pass |
 | outline | die at most 3,774,700 um² | 2,447.52 x 1,542.24 um, 3,774,663 um² (fixed) | same |
 | core aspect, starting utilization | 1.6:1, 52% | 1.597, 51.75% (53.8% after routing) | 54.4% after the ECO |
 | pin sides | cmd, reg, clocks, resets, scan west; vid east | every pin in its planned place | pin-order check |
 | signal layers | Metal1 to Metal5 | routing check passes | routing check passes |
 | grid layers | Metal5 and TopMetal1, nothing on TopMetal2 | as required; grid check passes | same |
-| static IR drop per rail | <= 3% | 0.132% (1.59 mV) VDD, 0.078% VSS | 0.137% (1.64 mV) VDD, 0.081% VSS |
+| static IR drop per rail | <= 3% | 0.132% (1.59 mV) VDD, 0.078% VSS | 0.136% (1.63 mV) VDD, 0.080% VSS |
 | DRC and LVS | no marker | pass (main and extra rules), no router marker, no antenna violation | pass |
 | equivalence | equivalent | RTL to netlist passes (4,982 registers, 101 outputs) | ECO netlist to frozen netlist passes |
-| size | about 31,000 instances (estimate), ten SRAMs | 40,486 standard cells: logic 22,377, scan flops 4,982, clock tree 1,556, timing repair 4,694, hold 272, ties 6,426, diodes 179 | 40,936 standard cells: hold 481, timing repair 4,848 |
+| size | about 31,000 instances (estimate), ten SRAMs | 40,486 standard cells: logic 22,377, scan flops 4,982, clock tree 1,556, timing repair 4,694, hold 272, ties 6,426, diodes 179 | 41,017 standard cells |
 | long-span rate, drain active / idle | >= 750 / >= 1000 permille | 750 / 1000 | 750 / 1000 |
 | bench, coverage, mutants, gate simulation | pass, 90% lines and branches | pass; 100% lines and branches; mutants 100%, control 95% | pass |
 
@@ -95,6 +102,7 @@ Power by sign-off's classes on the sustained workload, typical corner:
 | frozen (r23, 0ecf06f) | 10.11 mW | 14.51 mW | 10.83 mW | 3.08 mW | 38.53 mW |
 | ECO (r23, ECO stages of 95a1a15) | 10.48 mW | 14.66 mW | 10.83 mW | 3.51 mW | 39.48 mW |
 | frozen (r29, 17588d0) | 10.52 mW | 14.50 mW | 10.83 mW | 3.08 mW | 38.94 mW |
+| ECO (r29, 17588d0) | 10.87 mW | 14.66 mW | 10.83 mW | 3.50 mW | 39.87 mW |
 
 The clock network fell by more than half with the sized tree, and the
 sequential power by 1.5 mW with the four new clock gates, whose 338 flops
@@ -131,8 +139,7 @@ taken by hand.
 ## Hand-off views
 
 The views below were built and checked for release 1.0's databases (run
-r17), where every check passed. They have not been built for the 1.1 work's
-databases.
+r17) and for run r29's, where every check passed.
 
 `make views` writes the views of both databases into `build/views/base` and
 `build/views/eco`: GDS, a LEF abstract (supply pins on TopMetal1, TopMetal2
@@ -144,6 +151,12 @@ with the block, and `make pin-order-check` compares the pin order
 
 ## Weaknesses and items left alone
 
+- The ECO database's clock-pin slew at the typical corner is 136.3 ps at
+  `u_band.g_pair[1].write_data[40]$_DFF_P_/CLK` (r29), inside sign-off's
+  150 ps but not the 0.03 ns margin of the own clock figures; the frozen
+  database reads 111.6 ps there, and the late kit's 12% more wire
+  capacitance and the ECO's rerouted leaves make the rest. Listed in
+  `signoff/pending` (`eco-clock`).
 - The tree is built on the placement estimate, and extraction differs by
   branch: it read the drain's video registers, behind five trunk stages,
   0.11 ns earlier than the estimate (r23), and a trunk that the router took
