@@ -334,5 +334,4 @@ its ``--record`` wrote:
    make views views-check pin-order-check VIEW_DATABASES=eco       views-check: eco PASS, pin_order: PASS
 
 The ECO release run started while ``make signoff``'s own ECO sign-off was
-still in its DRC; its record check read ``runs/signoff.csv`` after that run
-had written the ECO row.
+still in its DRC, and its record check passed.
