@@ -47,9 +47,9 @@ the clock-pin slew at the typical corner is 136.3 ps at one of pair 1's
 write-data registers on the ECO database, under sign-off's 150 ps limit but
 within the 0.03 ns margin that the clock figures keep (120 ps), while the
 frozen database reads 111.6 ps. It stands in `signoff/pending`. Two changes
-aimed at the clock-pin slew (pair 1's tree by region, the second hub stage),
-so release 1.1 is not named yet: the miss has not had the three attempts
-after which it may be released as listed.
+have aimed at the clock-pin slew so far (pair 1's tree by region, the second
+hub stage). Release 1.1 is not named yet: the ECO's slew margin is the next
+change.
 
 The outline is fixed at a die of 2,447.52 x 1,542.24 um, and the macros,
 pins and pin order are those of release 1.0.
