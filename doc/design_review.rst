@@ -191,8 +191,8 @@ simulated; the cover column names what has been run here since.
      - One trim stage adds about 0.125 ns, so a port register at 2.45 ns stays
        under the window.
      - medium
-     - The trims drive only the early registers of a clock net and repeat up
-       to three rounds.
+     - The trims drive only the early registers of a clock net, one buffer for
+       each cluster of registers within 100 um, and repeat up to three rounds.
      - ``cts_delay`` log and own clock figures in runs r19 and r29
    * - T7
      - With 5% OCV a 2.88 ns insertion reads 3.02 ns derated.

@@ -437,7 +437,11 @@ read gate, at 2.619 ns against 2.726 ns on the estimate), every register more th
 r26's tree step put registers at 2.242 to 2.871 ns after the port trims, and
 r24's extraction read the skew 0.05 ns wider than its estimate), and each
 pair's launch registers are brought within 0.14 ns of the pair's latest by
-the same step. Each SRAM group then gets stages
+the same step. A trim buffer drives one cluster of a net's early registers,
+those within 100 um of another member: in run r29 three trim buffers of pair
+1's write-data registers drove registers on both sides of bank 1 over 400 um
+of wire, and the ECO's rerouting of one of them (56 to 103 fF) gave the
+worst typical clock-pin slew, 0.136 ns. Each SRAM group then gets stages
 until it leads the middle of its own launch registers' window by about 1.17 ns
 at the slow corner on the placement estimate, and its last two stages take
 the drives nearest that aim (``cts_delay.tcl``). Sign-off's extraction reads

@@ -152,7 +152,10 @@ estimate, which leaves room under the 3.0 ns cap for the trims below, for
 routed branches that detour round a bank column and for the late kit's 12%
 more wire capacitance, which moved the latest register 0.10 ns later in the
 ECO of run r20. Three register groups are trimmed by one ``sg13g2_buf_4``
-on a clock net, driving only the group's early registers there:
+for each cluster of the group's early registers on a clock net, driving only
+those registers; a cluster holds the registers that lie within 100 um of
+another of its members, so that no trim buffer drives registers on both sides
+of a bank:
 
 * port registers clocked before 2.75 ns on the estimate, which reads the
   port registers behind the longest trunks up to 0.11 ns later than

@@ -75,7 +75,46 @@ puts [format "cts_delay: %d root delay stages, registers %.3f to %.3f ns, mean %
 # a register group is narrowed by one sg13g2_buf_4 on each clock net, driving only the group's
 # registers there that are clocked earlier than the floor, since the port and SRAM windows are
 # narrower than the skew. Delaying a whole leaf instead would also move registers that are not
-# early, some of them clocked straight from a branch buffer.
+# early, some of them clocked straight from a branch buffer. A net's early registers are split
+# into clusters whose members lie within 100 um of another member, each with its own buffer:
+# pair 1's write-data registers on both sides of a bank shared buffers with 400 um of wire, which
+# the ECO's rerouting took from 56 to 103 fF and 0.136 ns of clock-pin slew at the typical corner.
+set trim_link 100.0
+proc trim_clusters {iterms} {
+    set points {}
+    foreach iterm $iterms {
+        lappend points [location_um [$iterm getInst]]
+    }
+    set count [llength $iterms]
+    set cluster {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend cluster $i
+    }
+    # single linkage: two registers within the link distance join their clusters
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $points $i] xi yi
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $points $j] xj yj
+            if {abs($xi - $xj) + abs($yi - $yj) <= $::trim_link} {
+                set from [lindex $cluster $j]
+                set to [lindex $cluster $i]
+                if {$from != $to} {
+                    for {set k 0} {$k < $count} {incr k} {
+                        if {[lindex $cluster $k] == $from} {
+                            lset cluster $k $to
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set groups [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+        dict lappend groups [lindex $cluster $i] [lindex $iterms $i]
+    }
+    return [dict values $groups]
+}
+
 proc delay_early_registers {pins floor name} {
     set early [dict create]
     foreach pin $pins {
@@ -84,19 +123,23 @@ proc delay_early_registers {pins floor name} {
             dict lappend early [[$iterm getNet] getName] $iterm
         }
     }
-    dict for {net_name iterms} $early {
-        set xs {}
-        set ys {}
-        foreach iterm $iterms {
-            lassign [location_um [$iterm getInst]] x y
-            lappend xs $x
-            lappend ys $y
+    set buffers 0
+    dict for {net_name net_iterms} $early {
+        foreach iterms [trim_clusters $net_iterms] {
+            set xs {}
+            set ys {}
+            foreach iterm $iterms {
+                lassign [location_um [$iterm getInst]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+            clock_delay_buffer [[ord::get_db_block] findNet $net_name] $iterms $name $centre sg13g2_buf_4 0
+            incr buffers
         }
-        set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        clock_delay_buffer [[ord::get_db_block] findNet $net_name] $iterms $name $centre sg13g2_buf_4 0
     }
     estimate_parasitics -placement
-    return [dict size $early]
+    return $buffers
 }
 
 # port registers under 2.75 ns on the estimate: extraction reads the port registers behind the
@@ -111,7 +154,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 lassign [arrival_figures $port_pins] port_mean port_min port_max
 lassign [arrival_figures $register_pins] register_mean register_min register_max
-puts [format "cts_delay: port registers delayed on %d clock nets, port registers %.3f to %.3f ns, registers %.3f to %.3f ns, mean %.3f ns" \
+puts [format "cts_delay: port registers delayed by %d trim buffers, port registers %.3f to %.3f ns, registers %.3f to %.3f ns, mean %.3f ns" \
     $port_nets $port_min $port_max $register_min $register_max $register_mean]
 
 # registers more than 0.48 ns before the latest get the same trim, in up to two rounds, because the
@@ -127,7 +170,7 @@ for {set round 0} {$round < 2} {incr round} {
     incr skew_nets $delayed
 }
 lassign [arrival_figures $register_pins] register_mean register_min register_max
-puts [format "cts_delay: early registers delayed on %d clock nets, registers %.3f to %.3f ns, mean %.3f ns" \
+puts [format "cts_delay: early registers delayed by %d trim buffers, registers %.3f to %.3f ns, mean %.3f ns" \
     $skew_nets $register_min $register_max $register_mean]
 
 # SRAM lead: each group's clock pins are held 1.17 ns ahead of the middle of its launch registers'
