@@ -79,7 +79,7 @@ puts [format "cts_delay: %d root delay stages, registers %.3f to %.3f ns, mean %
 # into clusters whose members lie within 100 um of another member, each with its own buffer:
 # pair 1's write-data registers on both sides of a bank shared buffers with 400 um of wire, which
 # the ECO's rerouting took from 56 to 103 fF and 0.136 ns of clock-pin slew at the typical corner.
-set trim_link 100.0
+set ::trim_link 100.0
 proc trim_clusters {iterms} {
     set points {}
     foreach iterm $iterms {
