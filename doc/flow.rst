@@ -420,7 +420,9 @@ worst clock-pin slew at 0.107 ns at the typical corner on the estimate,
 against 0.199 ns at one of pair 1's registers for r23's tree (run record
 "t7 to r29"). The SRAM
 branch has its own trunk to the hub and one chain to each pair channel and to
-each north SRAM (``cts_sram_branch.tcl``). The tree builder fills each region
+each north SRAM (``cts_sram_branch.tcl``); its hub, which feeds six chains,
+gets the same second stage, since its far load read 0.121 ns of slew at the
+typical corner in run r30's frozen database. The tree builder fills each region
 and each gated branch with ``sg13g2_buf_8`` levels every 200 um and
 ``sg13g2_buf_4`` leaves of up to eight clock pins, without dummy loads, as the
 chapter Clocks and modes derives. Delay stages of ``sg13g2_buf_16`` at the root

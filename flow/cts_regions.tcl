@@ -325,11 +325,8 @@ foreach iterm $gate_pins {
 # A trunk stage that feeds more than four trunks, as the hub does, gets a second sg13g2_buf_16 beside
 # it that takes over the lower half of its loads: in run r24 one hub stage drove eight trunk heads over
 # 0.36 pF and its far loads read 0.129 ns of slew at the typical corner.
-foreach net [$block getNets] {
-    set driver [clock_driver_inst $net]
-    if {$driver eq "" || ![string match clock_trunk* [$driver getName]]} {
-        continue
-    }
+proc split_trunk_stage {driver} {
+    set net [[$driver findITerm X] getNet]
     set placed {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -337,7 +334,7 @@ foreach net [$block getNets] {
         }
     }
     if {[llength $placed] <= 4} {
-        continue
+        return
     }
     set placed [lsort -real -index 0 $placed]
     set half [expr {[llength $placed] / 2}]
@@ -347,6 +344,12 @@ foreach net [$block getNets] {
         [lindex $entry 1] connect $second_net
     }
     puts "cts_regions: [$driver getName] drove [llength $placed] trunks, $half moved to [$driver getName]_b"
+}
+foreach net [$block getNets] {
+    set driver [clock_driver_inst $net]
+    if {$driver ne "" && [string match clock_trunk* [$driver getName]]} {
+        split_trunk_stage $driver
+    }
 }
 global_connect
 
