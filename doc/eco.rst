@@ -185,8 +185,23 @@ shared with the frozen flow's routed repair). Until run r24 the stage, of
 left pair 2 of r23's ECO database at 1.027 ns. On r16's ECO database the round took the pairs from
 1.118-1.301, 1.216-1.292, 1.222-1.293 and 1.227-1.318 ns to 1.090-1.273,
 1.083-1.158, 1.086-1.158 and 1.090-1.181 ns after rerouting (three stages and
-one resized stage, nine nets routed again). The round is skipped when nothing
-is over and no lead is near its limit. The router's incremental mode across
+one resized stage, nine nets routed again).
+
+The round also reads every clock pin's slew at the typical corner, where the
+clock figures hold it under 0.12 ns (sign-off's 0.15 ns less the 0.03 ns
+margin): a copy of the routed database is extracted with the updated typical
+rules and timed in a session of its own (``eco/clock_slew.tcl``), and a clock
+net with a pin over 0.115 ns gets the next drive up for its driver,
+``sg13g2_buf_8`` for an ``sg13g2_buf_4`` and ``sg13g2_buf_16`` for an
+``sg13g2_buf_8``; an ``sg13g2_buf_16`` is left as it is and reported. The
+rerouting of the swapped flops' clock nets gave some of them up to twice their
+wire and an antenna diode: 0.136 ns at one of pair 1's write-data registers in
+run r29 and 0.140 ns on channel 0's leaf in run r30, whose frozen databases
+read 0.112 and 0.106 ns. Trial t9 ran the routing stage of r30 with this step:
+channel 0's leaf driver went from ``sg13g2_buf_8`` to ``_16`` and left the
+list, and the SRAM branch's hub (``sg13g2_buf_16``, 0.1325 ns, split at the
+tree step since r31) stayed. The round is skipped when nothing is over, no
+lead is near its limit and no clock pin is over the aim. The router's incremental mode across
 sessions was tried first and served worse: nets
 made in an earlier session got no route, and a window opened across the
 edits sent 49 nets of one bank channel on detours of over twice their length.

@@ -46,6 +46,38 @@ proc eco_over_limit {} {
     return $nets
 }
 
+# clock nets with a pin over the aim at the typical corner on their extracted wires, with their
+# drivers: rerouting a swapped register's clock net gave it up to twice its wire and an antenna
+# diode, and the worst clock pin 0.136 and 0.140 ns in runs r29 and r30 against the clock figures'
+# 0.12 ns aim (0.15 ns limit less the margin)
+set ::clock_slew_aim 0.115
+if {[info exists ::env(ECO_CLOCK_SLEW_AIM)] && $::env(ECO_CLOCK_SLEW_AIM) ne ""} {
+    set ::clock_slew_aim $::env(ECO_CLOCK_SLEW_AIM)
+}
+proc eco_clock_slew {} {
+    set copy [file dirname $::env(ECO_OUT)]/eco_route_clock.odb
+    set listing [file dirname $::env(ECO_OUT)]/eco_route_clock_slew.txt
+    write_db $copy
+    file delete $listing
+    exec env ECO_ODB=$copy ECO_RULES=$::env(ECO_RULES_TYPICAL) ECO_SPEF=[file rootname $::env(ECO_ROUTE_SPEF)]_clock_typical.spef \
+        ECO_SDC=$::env(ECO_SDC) ECO_SRAM_LIBS=$::env(ECO_SRAM_LIBS) ECO_CLOCK_SLEW_AIM=$::clock_slew_aim \
+        ECO_CLOCK_SLEW_OUT=$listing openroad -no_init -no_splash -threads 4 -exit eco/clock_slew.tcl >@ stdout 2>@ stderr
+    file delete $copy
+    if {![file isfile $listing]} {
+        error "eco_route: the typical clock slew session wrote no listing"
+    }
+    set drivers [dict create]
+    set handle [open $listing]
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] == 4} {
+            lassign $line inst cell slew net
+            dict set drivers $inst [list $cell $slew $net]
+        }
+    }
+    close $handle
+    return $drivers
+}
+
 set ::sram_lead_log eco_route
 source [file join [file dirname [info script]] .. flow sram_lead.tcl]
 
@@ -75,7 +107,11 @@ puts "eco_route: [dict size $over] nets over their slew or capacitance limit or 
 set pairs [lead_pairs]
 puts "eco_route: [llength $pairs] pairs with their SRAM lead within 0.03 ns of 1.3 ns or over: $pairs"
 set plan [lead_plan $pairs]
-if {[dict size $over] || [llength $plan]} {
+set clock_drivers [eco_clock_slew]
+dict for {name entry} $clock_drivers {
+    puts [format "eco_route: clock net %s of %s (%s) reads %.4f ns at the typical corner" [lindex $entry 2] $name {*}[lrange $entry 0 1]]
+}
+if {[dict size $over] || [llength $plan] || [dict size $clock_drivers]} {
     set pins_before [eco_net_pins]
     set old_insts [dict create]
     foreach inst [$block getInsts] {
@@ -83,6 +119,22 @@ if {[dict size $over] || [llength $plan]} {
     }
     global_route -start_incremental
     set stages [lead_apply $plan]
+    # a clock driver over the aim takes the next drive up
+    set resized 0
+    set stronger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    dict for {name entry} $clock_drivers {
+        set inst [$block findInst $name]
+        set cell [[$inst getMaster] getName]
+        if {![dict exists $stronger $cell]} {
+            puts "eco_route: clock driver $name is $cell, which has no stronger buffer here, left to the checks"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $cell]]
+        $inst setPlacementStatus PLACED
+        lappend ::sram_lead_resized $name
+        puts "eco_route: clock driver $name resized from $cell to [dict get $stronger $cell]"
+        incr resized
+    }
     set count 0
     dict for {name kind} $over {
         set net [get_nets $name]
@@ -133,7 +185,7 @@ if {[dict size $over] || [llength $plan]} {
             incr rerouted
         }
     }
-    puts "eco_route: $stages SRAM clock stages added or resized, $count buffers added, $rerouted nets routed again"
+    puts "eco_route: $stages SRAM clock stages added or resized, $resized clock drivers resized, $count buffers added, $rerouted nets routed again"
     global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/eco_congestion_electrical.rpt
     detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc_electrical.rpt -droute_end_iter 64 -verbose 1
     set left [check_antennas]
@@ -148,4 +200,5 @@ if {[dict size $over] || [llength $plan]} {
     set over [eco_over_limit]
     puts "eco_route: [dict size $over] nets over their limit or SRAM outputs near it after the round: [dict keys $over]"
     lead_pairs
+    puts "eco_route: [dict size [eco_clock_slew]] clock nets over the typical slew aim after the round"
 }
