@@ -304,3 +304,23 @@ Runs
      - 0
      - 638,926 (ECO 663,664)
      - r24_signoff.rst
+   * - r30
+     - ca216ad
+     - make signoff: SIGNOFF PASS rfe (28 checks) and rfe_eco (29 checks); own clock figures miss the typical clock-pin slew on both databases (0.121 ns frozen at the SRAM hub, 0.140 ns ECO on channel 0's leaf); 38.95 mW, ECO 39.88 mW
+     - +0.426 (ECO +0.536)
+     - 0.000
+     - +0.009 (ECO +0.010, fast)
+     - 0
+     - 0
+     -
+     - r30_signoff.rst
+   * - r31
+     - d3bf5b2
+     - make signoff: SIGNOFF PASS rfe (28 checks); frozen own clock figures miss pair 0's lead margin (1.024 ns); ECO typical clock-pin slew 0.142 ns; 38.97 mW
+     - +0.371
+     - 0.000
+     - +0.020 (fast)
+     - 0
+     - 0
+     -
+     - r30_signoff.rst
