@@ -180,7 +180,9 @@ stage ahead of its two SRAM clock pins as ``sg13g2_buf_4`` (about 0.135 ns),
 ``_8`` or ``_16`` and a new drive for one of the two stages ahead of the SRAM
 clock pins among ``sg13g2_buf_4``, ``_8`` and ``_16``, that leaves the lead
 furthest inside the target, if any edit improves it (``flow/sram_lead.tcl``,
-shared with the frozen flow's routed repair). Until run r24 the stage, of
+shared with the frozen flow's routed repair); where no single edit keeps the
+0.03 ns margin at both ends, a stage together with a new drive is taken if it
+does better. Until run r24 the stage, of
 ``sg13g2_buf_4`` only, was taken whenever it improved the lead at all, which
 left pair 2 of r23's ECO database at 1.027 ns. On r16's ECO database the round took the pairs from
 1.118-1.301, 1.216-1.292, 1.222-1.293 and 1.227-1.318 ns to 1.090-1.273,

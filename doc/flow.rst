@@ -506,6 +506,12 @@ pair's SRAM clock lead is read on the extracted wires, and a pair within
 inside 1.0 to 1.3 ns: a delay stage ahead of its SRAM clock pins as
 ``sg13g2_buf_4``, ``_8`` or ``_16``, or a new drive for one of the two stages
 ahead of them (``sram_lead.tcl``, which the ECO's routing round uses too).
+Where no single edit keeps the 0.03 ns margin at both ends, a stage together
+with a new drive for one of those two stages is taken if it does better: run
+r31's round read pair 0's window 1.124 to 1.327 ns, 0.203 ns wide, chose an
+``sg13g2_buf_8`` stage and left its earliest lead at 1.024 ns. The combined
+edit has been tried on r31's final database only (run record "r30 to r32"),
+not yet in a full run.
 The edits are tried outside the router's incremental window, and only the
 chosen ones are made and routed within it. Run r24, without the round, read
 pairs 0 to 2 at up to 1.294, 1.311 and 1.300 ns, because its routing took

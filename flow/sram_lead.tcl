@@ -1,8 +1,9 @@
 # The SRAM clock lead of each pair on routed and extracted wires, and the edit that brings a lead
 # near or over the upper end of 1.0 to 1.3 ns back inside: a delay stage ahead of the pair's SRAM
 # clock pins, of one of three drives, or a new drive for one of the two stages ahead of them,
-# whichever leaves the lead furthest inside. Shared by the frozen flow's routed repair and the
-# ECO's routing round; the caller sets ::sram_lead_log, the prefix of its messages.
+# whichever leaves the lead furthest inside, or both where neither alone keeps the margin. Shared
+# by the frozen flow's routed repair and the ECO's routing round; the caller sets ::sram_lead_log,
+# the prefix of its messages.
 set ::sram_lead_resized {}
 
 # a pair's SRAM clock lead, read as the clock figures read it (slow corner, extracted wires, no
@@ -95,11 +96,39 @@ proc lead_plan {pairs} {
         set sram_pin [sta::sta_to_db_pin [get_pins "u_band.g_bank\\\[[expr {2 * $pair}]\\\].u_sram.u_macro/A_CLK"]]
         set original_net [$sram_pin getNet]
         set original_name [$original_net getName]
+        set stage [odb_driver $original_net]
+        set before ""
+        if {$stage ne ""} {
+            set before [odb_driver [[$stage findITerm A] getNet]]
+        }
         set stage_margin -1e9
         set stage_cell ""
+        set pair_margin -1e9
+        set pair_edit {}
         foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
             set name [insert_stage $pair $cell]
             lassign [sram_lead $pair] new_least new_most new_margin
+            # the stage together with a new drive for one of the two stages ahead of it
+            foreach inst [list $stage $before] {
+                if {$inst eq "" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    continue
+                }
+                set original [[$inst getMaster] getName]
+                foreach size_cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+                    if {$size_cell eq $original} {
+                        continue
+                    }
+                    $inst swapMaster [[ord::get_db] findMaster $size_cell]
+                    lassign [sram_lead $pair] both_least both_most both_margin
+                    if {$both_margin > $pair_margin} {
+                        set pair_margin $both_margin
+                        set pair_edit [list [list $pair stage "" $cell] [list $pair resize [$inst getName] $size_cell]]
+                        puts [format "$::sram_lead_log: pair%d a delay stage of %s with %s as %s would give %.3f to %.3f ns" \
+                            $pair $cell [$inst getName] $size_cell $both_least $both_most]
+                    }
+                }
+                $inst swapMaster [[ord::get_db] findMaster $original]
+            }
             # the trial stage is taken out again, and the original net keeps its wires, the driver and the
             # SRAM clock pins
             set inst [[sta::sta_to_db_pin [get_pins -of_objects [sram_clock_net $pair] -filter "direction==output"]] getInst]
@@ -134,11 +163,6 @@ proc lead_plan {pairs} {
             }
         }
 
-        set stage [odb_driver [[sta::sta_to_db_pin [get_pins "u_band.g_bank\\\[[expr {2 * $pair}]\\\].u_sram.u_macro/A_CLK"]] getNet]]
-        set before ""
-        if {$stage ne ""} {
-            set before [odb_driver [[$stage findITerm A] getNet]]
-        }
         set best_margin $margin
         set best {}
         foreach inst [list $stage $before] {
@@ -160,8 +184,13 @@ proc lead_plan {pairs} {
             }
             $inst swapMaster [[ord::get_db] findMaster $original]
         }
-        # the edit that leaves the lead furthest inside the target at both ends is made
-        if {$stage_margin > $best_margin} {
+        # the edit that leaves the lead furthest inside the target at both ends is made; a stage
+        # together with a new drive only where no single edit keeps the 0.03 ns margin, since run
+        # r31's pair 0 window, 0.203 ns wide, fitted no single edit
+        if {max($stage_margin, $best_margin) < 0.03 && $pair_margin > max($stage_margin, $best_margin)} {
+            lappend plan {*}$pair_edit
+            puts "$::sram_lead_log: pair$pair delay stage of [lindex $pair_edit 0 3] with [lindex $pair_edit 1 2] as [lindex $pair_edit 1 3] chosen"
+        } elseif {$stage_margin > $best_margin} {
             lappend plan [list $pair stage "" $stage_cell]
             puts "$::sram_lead_log: pair$pair delay stage of $stage_cell chosen"
         } elseif {[llength $best]} {

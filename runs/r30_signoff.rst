@@ -154,6 +154,22 @@ instance an ``sg13g2_buf_16`` stage, 1.015 to 1.217 ns, with
 one edit at a time. Every other own clock figure kept its margin (insertion
 2.817 ns, skew 0.452 ns, port registers 2.659 to 2.817 ns).
 
+Since the commit after d2e4d33 the lead round also tries a stage together
+with a new drive for one of the two last stages, and takes it where no single
+edit keeps the 0.03 ns margin and it does better. It was tried on r31's final
+frozen database with sign-off's slow parasitics (``lead_plan`` for pairs 0
+and 3, nothing applied), where the combinations ran and a single edit still
+won:
+
+.. code-block:: text
+
+   lead_test: pair0 SRAM lead 1.024 to 1.227 ns
+   lead_test: pair0 a delay stage of sg13g2_buf_8 with sram_clock_pair0_3 as sg13g2_buf_8 would give 0.969 to 1.172 ns
+   lead_test: pair0 sram_clock_pair0_3 as sg13g2_buf_16 would give 1.051 to 1.253 ns
+   lead_test: pair0 sram_clock_pair0_3 as sg13g2_buf_16 chosen
+
+No full run has used it yet.
+
 Attempt: clock drivers resized in the ECO's round (t9, r32)
 -----------------------------------------------------------
 
