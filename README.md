@@ -57,15 +57,17 @@ clock pins, `sg13g2_buf_8` branch levels, no dummy loads, and
 derives it in the chapter Clocks and modes. Four clock gates were added to
 register groups that the RTL already loaded under an enable.
 
-**After release 1.1.** The current commit adds the three changes of runs r30
-to r32 to the tree step and the ECO's routing round (chapter Late kit update
-and ECO). Its frozen database is r31's, which missed one own margin: pair 0's
-SRAM lead at 1.024 ns, against the 1.03 ns that the margin asks (limit
-1.0 ns). The routed repair's lead round read pair 0's window 0.203 ns wide
-and tried one edit at a time, and no single edit fitted. `signoff/pending`
-lists this item for the current commit. Since then the lead round also tries
-a stage together with a new drive (chapter Flow). That change has been tried
-on r31's final database only, not in a full run.
+**After release 1.1.** Commit 98dcf64 adds the three changes of runs r30 to
+r32 to the tree step and to the ECO's routing round (chapter Late kit update
+and ECO). Its frozen flow is d3bf5b2's, and run r31's frozen database missed
+one own margin: pair 0's SRAM lead at 1.024 ns, against the 1.03 ns that the
+margin asks (limit 1.0 ns). The routed repair's lead round read pair 0's
+window at 0.203 ns wide. It tried one edit at a time, and no single edit
+fitted. `signoff/pending` lists this item.
+
+The current commit also lets the lead round take a stage together with a new
+drive (chapter Flow). That change has been tried on r31's final database
+only, not in a full run.
 
 The outline is fixed at a die of 2,447.52 x 1,542.24 um, and the macros,
 pins and pin order are those of release 1.0.
