@@ -316,10 +316,10 @@ Runs
      - r30_signoff.rst
    * - r31
      - d3bf5b2
-     - make signoff: SIGNOFF PASS rfe (28 checks); frozen own clock figures miss pair 0's lead margin (1.024 ns); ECO typical clock-pin slew 0.142 ns; 38.97 mW
-     - +0.371
+     - make signoff: SIGNOFF PASS rfe (28 checks), SIGNOFF FAIL rfe_eco (one hold path at -0.008 ns, fast); frozen own clock figures miss pair 0's lead margin (1.024 ns); ECO typical clock-pin slew 0.142 ns; 38.97 mW, ECO 39.89 mW
+     - +0.371 (ECO +0.602)
      - 0.000
-     - +0.020 (fast)
+     - +0.020 (ECO -0.008, fast)
      - 0
      - 0
      -

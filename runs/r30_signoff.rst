@@ -137,9 +137,21 @@ single edit places inside 1.03 to 1.27 ns:
    route_repair: pair0 sram_clock_delay20187 as sg13g2_buf_8 would give 1.162 to 1.365 ns
    route_repair: pair0 delay stage of sg13g2_buf_8 chosen
 
-r31's ECO, with the ECO scripts of d3bf5b2 (before the resize step), kept
-every lead inside its margin (pair 0 at 1.031 to 1.241 ns after its routing
-round) but not the slew:
+r31's ECO ran with the ECO scripts of d3bf5b2, before the resize step. It
+kept every lead inside its margin (pair 0 at 1.031 to 1.241 ns after its
+routing round) but not the slew, and sign-off failed on one hold path:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rfe_eco (not signed off): 28 passed; failed: slack; not applicable: lock, rebuilt, levels, faults, record
+   figures: power_mw=39.887 setup_slack_ns=0.60213 hold_slack_ns=-0.008094
+
+The failing path runs from the input ``scan_in[1]`` through two hold buffers
+to ``u_cmd_in.spare_word[91]/SCD`` at the fast corner in mode func. That
+register is clocked at 1.241 ns, behind eight ``clock_branch_delay`` stages on
+the west trunk and two port trims. The ECO checks ``eco-banned``,
+``eco-layout``, ``eco-ports`` and ``eco-macros`` passed. The own clock
+figures read:
 
 .. code-block:: text
 
