@@ -324,3 +324,23 @@ Runs
      - 0
      -
      - r30_signoff.rst
+   * - r32
+     - 98dcf64
+     - make signoff: SIGNOFF PASS rfe (28 checks) and rfe_eco (29 checks); frozen own clock figures miss pair 0's lead margin (1.025 ns); every ECO check passes, eco-clock among them (typical clock-pin slew 0.118 ns); 38.96 mW, ECO 39.87 mW
+     - +0.390 (ECO +0.531)
+     - 0.000
+     - +0.014 (ECO +0.0004, fast)
+     - 0
+     - 0
+     -
+     - r30_signoff.rst
+   * - r33
+     - 4ebc230
+     - make signoff: SIGNOFF PASS rfe (28 checks) with every own check passing (pair 0's lead 1.034 to 1.236 ns, typical clock-pin slew 0.118 ns); 38.96 mW; ECO below
+     - +0.401
+     - 0.000
+     - +0.018 (fast)
+     - 0
+     - 0
+     -
+     - r30_signoff.rst

@@ -47,7 +47,13 @@ which r29's ECO database read at 0.136 ns.
    * - r32
      - 98dcf64
      - as c31 and t9
-     - below
+     - both databases signed off; frozen own clock figures miss pair 0's
+       lead margin (1.025 ns); every ECO check passes (typical slew
+       0.118 ns), ECO hold +0.0004 ns
+   * - r33
+     - 4ebc230
+     - lead round may take a stage together with a new drive
+     - frozen database signed off with every own check passing; ECO below
 
 Cause in r29's ECO database
 ---------------------------
@@ -204,6 +210,36 @@ the next drive up for its driver. On r30's swap database (t9):
 The SRAM hub left over the aim is r30's unsplit one; r31's tree splits it.
 The trial stopped after the routing stage and was not signed off.
 
+r32 ran 98dcf64 from a clean checkout. Its frozen part repeated r31's within
+a few picoseconds, and the own clock figures again missed pair 0's lead:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: power_mw=38.959 setup_slack_ns=0.3901 hold_slack_ns=0.014404
+   clock_figures: slow    sram_lead_pair0_least          1.025 ns  limit 1.0 to 1.3, margin 0.03  MISS
+
+Its ECO routing round read the worst clock pin at 0.1183 ns, on a root
+delay stage's net (``sg13g2_buf_16``, left as it is), and resized nothing.
+Channel 0's leaf stayed under the aim this time. Every ECO check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfe_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   figures: power_mw=39.866 setup_slack_ns=0.53066 hold_slack_ns=0.000398
+   ECO check eco-banned: PASS
+   ECO check eco-layout: PASS
+   ECO check eco-clock: PASS
+   ECO check eco-ports: PASS
+   ECO check eco-macros: PASS
+   clock_figures: slow    insertion_max                  2.868 ns  limit at most 3.0, margin 0.03  ok
+   clock_figures: slow    register_skew                  0.453 ns  limit at most 0.6, margin 0.03  ok
+   clock_figures: slow    port_register_earliest         2.713 ns  limit 2.6 to 3.0, margin 0.03  ok
+   clock_figures: typical clock_slew_other_pins          0.118 ns  limit at most 0.150, margin 0.03  ok
+
+Sign-off's hold slack on r32's ECO database is +0.0004 ns. That passes, but
+with almost nothing to spare.
+
 Release 1.1
 -----------
 
@@ -220,3 +256,25 @@ The views were checked in r29's checkout of 17588d0 (run record "t7 to r29");
 bc919c3 changes no script. Release 1.1 lists the ECO database's typical
 clock-pin slew (0.136 ns against the 0.120 ns aim, ``eco-clock``) after the
 attempts above.
+
+Run r33
+-------
+
+r33 ran ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+4ebc230. Its frozen database passed sign-off and every own check:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: power_mw=38.958 setup_slack_ns=0.40132 hold_slack_ns=0.018082
+   clock_figures: slow    insertion_max                  2.817 ns  limit at most 3.0, margin 0.03  ok
+   clock_figures: slow    register_skew                  0.457 ns  limit at most 0.6, margin 0.03  ok
+   clock_figures: slow    port_register_earliest         2.659 ns  limit 2.6 to 3.0, margin 0.03  ok
+   clock_figures: slow    sram_lead_pair0_least          1.034 ns  limit 1.0 to 1.3, margin 0.03  ok
+   clock_figures: typical clock_slew_other_pins          0.118 ns  limit at most 0.150, margin 0.03  ok
+
+Its routed repair read pair 0's window at 1.135 to 1.337 ns, 0.011 ns later
+than r31's, and a single ``sg13g2_buf_8`` stage kept the margin (1.034 to
+1.236 ns). So the combined edit was weighed but not taken, and the pass owes
+as much to the routing as to the change. Port timing against the neighbours
+held (hold +0.346 and +0.373 ns at slow, +0.063 and +0.101 ns at fast).

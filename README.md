@@ -57,17 +57,20 @@ clock pins, `sg13g2_buf_8` branch levels, no dummy loads, and
 derives it in the chapter Clocks and modes. Four clock gates were added to
 register groups that the RTL already loaded under an enable.
 
-**After release 1.1.** Commit 98dcf64 adds the three changes of runs r30 to
-r32 to the tree step and to the ECO's routing round (chapter Late kit update
-and ECO). Its frozen flow is d3bf5b2's, and run r31's frozen database missed
-one own margin: pair 0's SRAM lead at 1.024 ns, against the 1.03 ns that the
-margin asks (limit 1.0 ns). The routed repair's lead round read pair 0's
-window at 0.203 ns wide. It tried one edit at a time, and no single edit
-fitted. `signoff/pending` lists this item.
+**After release 1.1.** Three changes followed release 1.1 (chapter Late kit
+update and ECO, run record "r30 to r32"):
 
-The current commit also lets the lead round take a stage together with a new
-drive (chapter Flow). That change has been tried on r31's final database
-only, not in a full run.
+- trim clusters and the SRAM hub's second stage at the tree step;
+- ECO clock drivers resized by their typical slew;
+- a lead round that may take a stage together with a new drive.
+
+Run r32, at 98dcf64 (the first two), signed off both databases, and every
+ECO check passed. That includes `eco-clock`: the typical clock-pin slew was
+0.118 ns. Its frozen database missed pair 0's lead margin (1.025 ns). Run
+r33, at 4ebc230 (all three), signed off the frozen database with every own
+check passing (pair 0's lead 1.034 to 1.236 ns). Its routing, though, needed
+only a single edit there. r33's ECO had not finished when this was written.
+Neither run has had the release checks.
 
 The outline is fixed at a die of 2,447.52 x 1,542.24 um, and the macros,
 pins and pin order are those of release 1.0.
@@ -178,12 +181,14 @@ with the block, and `make pin-order-check` compares the pin order
     database reads 111.6 ps there.
   - The three attempts after r29 moved the worst pin elsewhere: the SRAM
     hub (0.121 ns frozen, r30) and channel 0's leaf with an ECO antenna
-    diode (0.140 ns ECO, r30).
+    diode (0.140 ns ECO, r30). r32's ECO database, at 98dcf64, read
+    0.118 ns, but its frozen database missed another margin (see After
+    release 1.1).
   - Listed in `signoff/pending` (`eco-clock`).
-- The current commit's frozen database (r31's) misses pair 0's SRAM lead
-  margin at 1.024 ns (limit 1.0 ns). The routed repair's lead round tries
-  one edit at a time, and a stage together with a new drive would have
-  fitted. Listed in `signoff/pending` (`clock-figures`).
+- Sign-off's hold slack at the fast corner is thin on the ECO databases
+  since r29: +0.007 ns in release 1.1 and +0.0004 ns in r32. r31's ECO failed
+  by 0.008 ns on one input-port scan path (`scan_in[1]` to
+  `u_cmd_in.spare_word[91]`).
 - The tree is built on the placement estimate, and extraction differs by
   branch: it read the drain's video registers, behind five trunk stages,
   0.11 ns earlier than the estimate (r23), and a trunk that the router took
