@@ -278,3 +278,31 @@ than r31's, and a single ``sg13g2_buf_8`` stage kept the margin (1.034 to
 1.236 ns). So the combined edit was weighed but not taken, and the pass owes
 as much to the routing as to the change. Port timing against the neighbours
 held (hold +0.346 and +0.373 ns at slow, +0.063 and +0.101 ns at fast).
+
+r33's ECO routing round read channel 0's leaf at 0.1499 ns at the typical
+corner, resized its driver from ``sg13g2_buf_8`` to ``_16``, and left only a
+root delay stage's net (0.1159 ns, ``sg13g2_buf_16``) over the 0.115 ns aim.
+But it had chosen pair 0's lead edit before the resize, and on timing from
+before it:
+
+.. code-block:: text
+
+   eco_route: pair0 SRAM lead 1.059 to 1.272 ns
+   eco_route: pair0 route_repair_sram_clock_delay_020729 as sg13g2_buf_4 chosen
+   eco_route: clock driver clkbuf_1_1__f_clk_core_channel0 resized from sg13g2_buf_8 to sg13g2_buf_16
+   eco_route: pair0 SRAM lead 1.024 to 1.166 ns
+
+Channel 0's leaf clocks some of pair 0's launch registers (bank 1's address
+and enable). The stronger driver clocked them earlier, and the ECO database's
+own clock figures (``eco-final-time``, which runs the same script that
+``eco-clock`` runs) read:
+
+.. code-block:: text
+
+   clock_figures: slow    insertion_max                  2.857 ns  limit at most 3.0, margin 0.03  ok
+   clock_figures: slow    register_skew                  0.449 ns  limit at most 0.6, margin 0.03  ok
+   clock_figures: slow    sram_lead_pair0_least          1.024 ns  limit 1.0 to 1.3, margin 0.03  MISS
+   clock_figures: typical clock_slew_other_pins          0.116 ns  limit at most 0.150, margin 0.03  ok
+
+The round should make its clock-driver resizes before it weighs the lead
+edits; that order has not been tried.

@@ -69,8 +69,13 @@ ECO check passed. That includes `eco-clock`: the typical clock-pin slew was
 0.118 ns. Its frozen database missed pair 0's lead margin (1.025 ns). Run
 r33, at 4ebc230 (all three), signed off the frozen database with every own
 check passing (pair 0's lead 1.034 to 1.236 ns). Its routing, though, needed
-only a single edit there. r33's ECO had not finished when this was written.
-Neither run has had the release checks.
+only a single edit there. r33's ECO routing round found channel 0's leaf at
+0.1499 ns and resized its driver. But it had already chosen pair 0's lead
+edit on the timing from before, and the stronger leaf then clocked some of
+pair 0's launch registers earlier. The ECO's own clock figures read pair 0's
+lead at 1.024 ns (margin missed) and the typical slew at 0.116 ns. The
+round's resizes should come before its lead choice. Neither run has had the
+release checks.
 
 The outline is fixed at a die of 2,447.52 x 1,542.24 um, and the macros,
 pins and pin order are those of release 1.0.
