@@ -336,10 +336,10 @@ Runs
      - r30_signoff.rst
    * - r33
      - 4ebc230
-     - make signoff: SIGNOFF PASS rfe (28 checks) with every own check passing (pair 0's lead 1.034 to 1.236 ns, typical clock-pin slew 0.118 ns); 38.96 mW; ECO own clock figures miss pair 0's lead margin (1.024 ns) after the round resized channel 0's leaf
-     - +0.401
+     - make signoff: SIGNOFF PASS rfe (28 checks) with every own check passing (pair 0's lead 1.034 to 1.236 ns, typical clock-pin slew 0.118 ns); 38.96 mW; SIGNOFF PASS rfe_eco (29 checks), 39.92 mW, every ECO check but eco-clock passes, whose own clock figures miss pair 0's lead margin (1.024 ns) after the round resized channel 0's leaf
+     - +0.401 (ECO +0.614)
      - 0.000
-     - +0.018 (fast)
+     - +0.018 (ECO +0.001, fast)
      - 0
      - 0
      -

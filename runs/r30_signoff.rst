@@ -304,5 +304,17 @@ own clock figures (``eco-final-time``, which runs the same script that
    clock_figures: slow    sram_lead_pair0_least          1.024 ns  limit 1.0 to 1.3, margin 0.03  MISS
    clock_figures: typical clock_slew_other_pins          0.116 ns  limit at most 0.150, margin 0.03  ok
 
+Sign-off and the other ECO checks passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfe_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   figures: power_mw=39.918 setup_slack_ns=0.61449 hold_slack_ns=0.001406
+   ECO check eco-banned: PASS
+   ECO check eco-layout: PASS
+   ECO check eco-clock: OPEN, listed in signoff/pending
+   ECO check eco-ports: PASS
+   ECO check eco-macros: PASS
+
 The round should make its clock-driver resizes before it weighs the lead
 edits; that order has not been tried.

@@ -73,8 +73,10 @@ only a single edit there. r33's ECO routing round found channel 0's leaf at
 0.1499 ns and resized its driver. But it had already chosen pair 0's lead
 edit on the timing from before, and the stronger leaf then clocked some of
 pair 0's launch registers earlier. The ECO's own clock figures read pair 0's
-lead at 1.024 ns (margin missed) and the typical slew at 0.116 ns. The
-round's resizes should come before its lead choice. Neither run has had the
+lead at 1.024 ns (margin missed) and the typical slew at 0.116 ns. Sign-off
+passed (`SIGNOFF PASS rfe_eco`, 29 checks, 39.92 mW, hold +0.001 ns), and so
+did every other ECO check. The round's resizes should come before its lead
+choice. Neither run has had the
 release checks.
 
 The outline is fixed at a die of 2,447.52 x 1,542.24 um, and the macros,
