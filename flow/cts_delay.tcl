@@ -21,7 +21,12 @@ foreach pin [get_fanin -to [get_ports {cmd_ready vid_valid vid_data[*] vid_last}
         lappend port_pins $pin
     }
 }
-set port_pins [lsort -unique $port_pins]
+# sorted by name: the pins' handles are addresses, whose order differs from run to run and would
+# name the trim buffers differently, which the router then takes in another order
+proc by_full_name {a b} {
+    return [string compare [get_full_name $a] [get_full_name $b]]
+}
+set port_pins [lsort -unique -command by_full_name $port_pins]
 
 # root delay: the register tree, without the SRAM branch, is held back behind sg13g2_buf_16
 # stages at the port until its latest register is between 2.72 and 2.80 ns at the slow corner.

@@ -208,10 +208,17 @@ def main():
         if master.startswith("sg13g2_tie"):
             continue
         cell_area += view["width"] * view["height"]
-    ties = 0
+    # placement shares each tie among up to eight nearby loads, so the plan counts one tie per eight
+    # loads of each master, the fewest that placement can reach
+    tie_fanout = 8
+    loads_by_master = {}
     for master, count in tie_loads(instances):
-        ties += count
-        cell_area += count * masters[master]["width"] * masters[master]["height"]
+        loads_by_master[master] = loads_by_master.get(master, 0) + count
+    ties = 0
+    for master, count in loads_by_master.items():
+        shared = -(-count // tie_fanout)
+        ties += shared
+        cell_area += shared * masters[master]["width"] * masters[master]["height"]
     macro_area = sum(masters[m]["width"] * masters[m]["height"] * len(names) for m, names in macros.items())
     for master, count in ((BANK, 8), (MASK, 1), (TILE, 1)):
         if len(macros.get(master, [])) != count:

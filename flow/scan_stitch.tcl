@@ -177,3 +177,6 @@ if {$total != $stitched} {
     error "scan: $total scan flops, $stitched stitched"
 }
 estimate_parasitics -placement
+
+# shared tie cells, once the chains have taken the scan inputs that were tied
+source $::env(RFE_FLOW_DIR)/tie_share.tcl
