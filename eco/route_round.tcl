@@ -5,24 +5,41 @@ if {[info exists ::env(ECO_ROUTE_SRAM_LIMIT)] && $::env(ECO_ROUTE_SRAM_LIMIT) ne
 }
 set platform $::env(ECO_PLATFORM)
 set sram_libs $::env(ECO_SRAM_LIBS)
-define_corners slow
+define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach size {512x64 256x64 64x64} {
     read_liberty -corner slow $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
 }
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 
-# extraction with the updated slow-corner rules on a written copy in a session of its own, because
-# extract_parasitics drops the router's min-area patches from the database it extracts
+# extraction with the updated rules of each corner on a written copy, in sessions of their own,
+# because extract_parasitics drops the router's min-area patches from the database it extracts. The
+# constraints are read after the wires, so that the port budgets count from the register nearest
+# the mean clock arrival on the extracted wires, as sign-off picks it.
 proc eco_extract {} {
     set copy [file dirname $::env(ECO_OUT)]/eco_route_extract.odb
     write_db $copy
-    exec env ECO_ODB=$copy ECO_RULES=$::env(ECO_RULES_SLOW) ECO_SPEF=$::env(ECO_ROUTE_SPEF) \
-        openroad -no_init -no_splash -threads 4 -exit eco/extract.tcl >@ stdout 2>@ stderr
+    foreach {corner rules} [list slow $::env(ECO_RULES_SLOW) fast $::env(ECO_RULES_FAST)] {
+        set spef [file rootname $::env(ECO_ROUTE_SPEF)]_$corner.spef
+        exec env ECO_ODB=$copy ECO_RULES=$rules ECO_SPEF=$spef \
+            openroad -no_init -no_splash -threads 4 -exit eco/extract.tcl >@ stdout 2>@ stderr
+        read_spef -corner $corner $spef
+    }
     file delete $copy
-    read_spef -corner slow $::env(ECO_ROUTE_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_SDC)
+}
+
+# hold at the fast corner is repaired to this margin on the extracted wires
+set ::eco_hold_margin 0.05
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+    set ::eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+proc eco_report {stage} {
+    puts [format "eco_route: %s setup WNS %.4f ns at slow, hold WNS %.4f ns at fast" $stage \
+        [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 }
 
 # nets over their limits on the extracted wires, with their driver pins
@@ -47,9 +64,8 @@ proc eco_over_limit {} {
 }
 
 # clock nets with a pin over the aim at the typical corner on their extracted wires, with their
-# drivers: rerouting a swapped register's clock net gave it up to twice its wire and an antenna
-# diode, and the worst clock pin 0.136 and 0.140 ns in runs r29 and r30 against the clock figures'
-# 0.12 ns aim (0.15 ns limit less the margin)
+# drivers, because rerouting a swapped register's clock net can double its wire and add an antenna
+# diode. The aim lies under the clock figures' 0.12 ns (the 0.15 ns limit less the margin).
 set ::clock_slew_aim 0.115
 if {[info exists ::env(ECO_CLOCK_SLEW_AIM)] && $::env(ECO_CLOCK_SLEW_AIM) ne ""} {
     set ::clock_slew_aim $::env(ECO_CLOCK_SLEW_AIM)
@@ -100,26 +116,27 @@ proc eco_net_pins {} {
 # the detailed router also reroutes nets that no edit touched, so every net is checked on its
 # extracted wires
 eco_extract
+eco_report before
 # nets that the round changes get placement estimates; the others keep their extracted parasitics
 est::set_parasitics_src placement
 set over [eco_over_limit]
 puts "eco_route: [dict size $over] nets over their slew or capacitance limit or SRAM outputs near it, on the routed wires"
-set pairs [lead_pairs]
-puts "eco_route: [llength $pairs] pairs with their SRAM lead within 0.03 ns of 1.3 ns or over: $pairs"
-set plan [lead_plan $pairs]
 set clock_drivers [eco_clock_slew]
 dict for {name entry} $clock_drivers {
     puts [format "eco_route: clock net %s of %s (%s) reads %.4f ns at the typical corner" [lindex $entry 2] $name {*}[lrange $entry 0 1]]
 }
-if {[dict size $over] || [llength $plan] || [dict size $clock_drivers]} {
+set pairs [lead_pairs]
+set hold_short [expr {[worst_slack -min -corner fast] < $::eco_hold_margin}]
+if {[dict size $over] || [llength $pairs] || [dict size $clock_drivers] || $hold_short} {
     set pins_before [eco_net_pins]
     set old_insts [dict create]
     foreach inst [$block getInsts] {
         dict set old_insts [$inst getName] 1
     }
     global_route -start_incremental
-    set stages [lead_apply $plan]
-    # a clock driver over the aim takes the next drive up
+
+    # a clock driver over the aim takes the next drive up. This comes first, because a stronger
+    # driver clocks its registers earlier, and the SRAM leads are then chosen on the new arrivals.
     set resized 0
     set stronger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
     dict for {name entry} $clock_drivers {
@@ -135,6 +152,13 @@ if {[dict size $over] || [llength $plan] || [dict size $clock_drivers]} {
         puts "eco_route: clock driver $name resized from $cell to [dict get $stronger $cell]"
         incr resized
     }
+
+    # SRAM leads on the arrivals after the resizes
+    set pairs [lead_pairs]
+    puts "eco_route: [llength $pairs] pairs with their SRAM lead within 0.03 ns of 1.3 ns or over: $pairs"
+    set plan [lead_plan $pairs]
+    set stages [lead_apply $plan]
+
     set count 0
     dict for {name kind} $over {
         set net [get_nets $name]
@@ -161,6 +185,11 @@ if {[dict size $over] || [llength $plan] || [dict size $clock_drivers]} {
         puts "eco_route: $kind net $name buffered by $cell at ([format %.1f $x], [format %.1f $y])"
         incr count
     }
+    # hold at the fast corner, after every edit that moves a clock or a data path
+    eco_report edits
+    repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0 -max_buffer_percent 2
+    eco_report repaired
+
     # only the new buffers move in legalization
     set locked {}
     foreach inst [$block getInsts] {
@@ -197,6 +226,7 @@ if {[dict size $over] || [llength $plan] || [dict size $clock_drivers]} {
     check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
     puts "eco_route: $left nets with antenna violations left after the electrical round"
     eco_extract
+    eco_report after
     set over [eco_over_limit]
     puts "eco_route: [dict size $over] nets over their limit or SRAM outputs near it after the round: [dict keys $over]"
     lead_pairs

@@ -9,11 +9,14 @@ foreach size {512x64 256x64 64x64} {
     read_liberty -corner slow $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
     read_liberty -corner fast $sram_libs/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
 }
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+# constraints after the wires, so that the port budgets count from the register nearest the mean
+# clock arrival on the extracted wires, as sign-off picks it
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
 
 # nets that the edits touch get placement estimates; the others keep their extracted parasitics
 est::set_parasitics_src placement

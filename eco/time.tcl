@@ -15,8 +15,8 @@ foreach size {512x64 256x64 64x64} {
 }
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 read_spef $::env(ECO_SPEF)
+read_sdc $::env(ECO_SDC)
 
 # figures
 proc ns {value} {

@@ -22,6 +22,11 @@ proc rfe_extract {} {
         }
         read_spef -corner $corner $spef
     }
+    # the port budgets count from the register nearest the mean clock arrival, which the tree stage
+    # picked on estimated wires. It is picked again on the extracted ones, as sign-off picks it, so
+    # that the ports' hold agrees with sign-off's.
+    set ::clock_tree_built 1
+    source $::env(RFE_SDC)
 }
 
 proc rfe_report {stage} {
@@ -125,8 +130,8 @@ estimate_parasitics -global_routing
 rfe_extract
 rfe_report before
 
-# pins over their limit with 3% more wire capacitance at the slow corner: sign-off's extraction of run
-# r28 read one net at 300.3 fF against 300 fF that this stage had read just under its limit
+# pins over their limit with 3% more wire capacitance at the slow corner, because sign-off's
+# extraction can read a net slightly above the capacitance that this stage reads
 proc rfe_near_limit_pins {} {
     set spef [file rootname $::rfe_spef]_slow.spef
     set guard [file rootname $::rfe_spef]_guard.spef
@@ -142,10 +147,8 @@ proc rfe_near_limit_pins {} {
 }
 
 # round 1 repairs slew, capacitance and fanout, then setup and hold. Setup is repaired after the design
-# repair every time, because the design repair buffers with any size, sg13g2_buf_1 too.
-# Hold keeps 0.05 ns on the routed repair's extraction, since sign-off read an input-port path of
-# run r27 at least 0.028 ns tighter than this stage did (-0.008 ns at the fast corner, where this stage
-# found it above its 0.02 ns margin).
+# repair every time, because the design repair buffers with any size, sg13g2_buf_1 too. Hold keeps
+# 0.05 ns, which the flow chapter sizes from the difference between this stage's timing and sign-off's.
 proc rfe_repair_timing {} {
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
@@ -161,9 +164,9 @@ rfe_extract
 rfe_report round1
 
 # SRAM clock leads on the extracted wires: a pair near or over 1.3 ns gets the lead edit of
-# sram_lead.tcl, routed like a repair, because routing can slow the register tree's trunks more than
-# the SRAM branch (in run r24 by 0.04 ns, which put pair 1 at 1.311 ns). The trial nets are estimated
-# from placement, as they have no global route.
+# sram_lead.tcl, routed like a repair, because routing can slow the register tree's trunks by some
+# 0.04 ns more than the SRAM branch. The trial nets are estimated from placement, as they have no
+# global route.
 set ::sram_lead_log route_repair
 source $::env(RFE_FLOW_DIR)/sram_lead.tcl
 est::set_parasitics_src placement

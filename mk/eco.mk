@@ -124,11 +124,12 @@ $(ECO_SWAP_ODB): $(ECO_START) $(ECO_OBJECTS)/start_slow.spef $(ECO_OBJECTS)/star
 ECO_ROUTE_ODB = $(ECO_RESULTS)/6_1_fill.odb
 eco-route: $(ECO_ROUTE_ODB)
 
-$(ECO_ROUTE_ODB): $(ECO_SWAP_ODB) eco/route.tcl eco/route_round.tcl eco/extract.tcl eco/clock_slew.tcl $(KIT_RULES)
+$(ECO_ROUTE_ODB): $(ECO_SWAP_ODB) eco/route.tcl eco/route_round.tcl eco/extract.tcl eco/clock_slew.tcl flow/sram_lead.tcl $(KIT_RULES)
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	ECO_ODB=$(ECO_SWAP_ODB) ECO_REPORTS=$(ECO_REPORTS) ECO_OUT=$@ \
 	  ECO_PLATFORM=$(KIT_PLATFORM) ECO_SRAM_LIBS=$(ECO_SRAM_LIBS) ECO_SDC=$(ECO_SDC) \
-	  ECO_RULES_SLOW=$(KIT_RULES_slow) ECO_RULES_TYPICAL=$(KIT_RULES_typical) ECO_ROUTE_SPEF=$(ECO_OBJECTS)/route_slow.spef ECO_ROUTE_SRAM_LIMIT=$(ECO_ROUTE_SRAM_LIMIT) \
+	  ECO_RULES_SLOW=$(KIT_RULES_slow) ECO_RULES_TYPICAL=$(KIT_RULES_typical) ECO_RULES_FAST=$(KIT_RULES_fast) \
+	  ECO_ROUTE_SPEF=$(ECO_OBJECTS)/route.spef ECO_ROUTE_SRAM_LIMIT=$(ECO_ROUTE_SRAM_LIMIT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  /usr/bin/time -f 'eco_route: %e s, %M kB' $(ECO_OPENROAD) -exit eco/route.tcl > $(ECO_LOGS)/eco_2_route.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/eco_2_route.log; exit 1; }
 	@grep '^eco_route: ' $(ECO_LOGS)/eco_2_route.log
