@@ -323,8 +323,8 @@ foreach iterm $gate_pins {
     puts "cts_regions: [$gate getName] has bank $across between its sinks, split by region"
 }
 # A trunk stage that feeds more than four trunks, as the hub does, gets a second sg13g2_buf_16 beside
-# it that takes over the lower half of its loads: in run r24 one hub stage drove eight trunk heads over
-# 0.36 pF and its far loads read 0.129 ns of slew at the typical corner.
+# it that takes over the lower half of its loads, because one stage driving eight trunk heads over
+# about 0.36 pF leaves its far loads over the clock-pin slew aim at the typical corner.
 proc split_trunk_stage {driver} {
     set net [[$driver findITerm X] getNet]
     set placed {}

@@ -58,8 +58,8 @@ dict for {group members} $groups {
     }
     dict set group_end $group $net
 }
-# the hub feeds six chains over about 1.1 mm of wire, so it is split like the register hub: in run
-# r30's frozen database its far load read 0.121 ns of slew at the typical corner
+# the hub feeds six chains over about 1.1 mm of wire, so it is split like the register hub to keep
+# its far load under the clock-pin slew aim at the typical corner
 split_trunk_stage [clock_driver_inst $hub_net]
 global_connect
 detailed_placement

@@ -130,8 +130,8 @@ estimate_parasitics -global_routing
 rfe_extract
 rfe_report before
 
-# pins over their limit with 3% more wire capacitance at the slow corner, because sign-off's
-# extraction can read a net slightly above the capacitance that this stage reads
+# pins over their limit with 3% more wire capacitance at the slow corner, so that a net that the
+# violator list reads just under its limit is buffered too
 proc rfe_near_limit_pins {} {
     set spef [file rootname $::rfe_spef]_slow.spef
     set guard [file rootname $::rfe_spef]_guard.spef

@@ -185,8 +185,9 @@ proc lead_plan {pairs} {
             $inst swapMaster [[ord::get_db] findMaster $original]
         }
         # the edit that leaves the lead furthest inside the target at both ends is made; a stage
-        # together with a new drive only where no single edit keeps the 0.03 ns margin, since run
-        # r31's pair 0 window, 0.203 ns wide, fitted no single edit
+        # together with a new drive only where no single edit keeps the 0.03 ns margin, since a
+        # launch window about 0.2 ns wide leaves under 0.04 ns of play, which the single edits' steps
+        # can miss
         if {max($stage_margin, $best_margin) < 0.03 && $pair_margin > max($stage_margin, $best_margin)} {
             lappend plan {*}$pair_edit
             puts "$::sram_lead_log: pair$pair delay stage of [lindex $pair_edit 0 3] with [lindex $pair_edit 1 2] as [lindex $pair_edit 1 3] chosen"

@@ -12,7 +12,7 @@ CAP_SCALE = 1.12
 SCALED_METALS = {1, 2, 3, 4, 5}
 SCALED_LAYERS = {f"Metal{n}" for n in SCALED_METALS}
 # Sign-off times the slow corner with 12% more and the fast corner with 12% less capacitance than its
-# rules give. Rules scaled so reproduced its worst setup slack of run r07 to the picosecond.
+# rules give, so the ECO's own timing gets rules scaled by the same factors.
 CORNER_CAP = {"max": 1.12, "min": 0.88}
 STDCELL_VIEWS = ["sg13g2_stdcell_slow_1p08V_125C", "sg13g2_stdcell_typ_1p20V_25C", "sg13g2_stdcell_fast_1p32V_m40C"]
 
