@@ -139,8 +139,11 @@ delay gates gave with buffers of drive 2 and more, in front of the capture
 pins. Every other cell is locked while the detailed placer legalizes the
 replaced cells, and placed again after it, and the same is done for the cells
 that repair adds or resizes. The stage reads the slow and fast corners
-together, with the flow's constraints and the extracted parasitics of the
-start database at each corner (``read_spef -corner``). Nets that the stage
+together, with the extracted parasitics of the start database at each corner
+(``read_spef -corner``) and then the flow's constraints, so that the port
+budgets count from the register nearest the mean clock arrival on those
+wires, as sign-off picks it. Read before the parasitics, as until commit
+ed1c07e, the constraints picked it on pin loads alone. Nets that the stage
 changes get placement estimates from the updated RC settings.
 
 Repair sees a net as a Steiner tree, which misses the detours that routing
@@ -202,8 +205,22 @@ run r29 and 0.140 ns on channel 0's leaf in run r30, whose frozen databases
 read 0.112 and 0.106 ns. Trial t9 ran the routing stage of r30 with this step:
 channel 0's leaf driver went from ``sg13g2_buf_8`` to ``_16`` and left the
 list, and the SRAM branch's hub (``sg13g2_buf_16``, 0.1325 ns, split at the
-tree step since r31) stayed. The round is skipped when nothing is over, no
-lead is near its limit and no clock pin is over the aim. The router's incremental mode across
+tree step since r31) stayed.
+
+The round makes its edits in an order, because each moves what the next one
+reads. The clock drivers are resized first, since a stronger driver clocks
+its registers earlier: in run r33 the round chose pair 0's lead edit, then
+resized channel 0's leaf driver, which clocked pair 0's launch registers
+earlier and left its earliest lead at 1.024 ns. The leads are then read again
+and their edits chosen, the nets over their limits are buffered, and hold is
+repaired last, to 0.05 ns at the fast corner (``ECO_HOLD_MARGIN``) with setup
+kept. For this the round extracts the routed copy with the updated slow and
+fast rules in sessions of their own, reads both corners and then the
+constraints, as the swap stage does. The swap stage repairs hold on the start
+database's wires only, and sign-off's ECO hold at the fast corner had been
++0.007, +0.0004 and +0.001 ns in runs r29, r32 and r33, and -0.008 ns in run
+r31. The round is skipped when nothing is over, no lead is near its limit,
+no clock pin is over the aim and hold keeps its margin. The router's incremental mode across
 sessions was tried first and served worse: nets
 made in an earlier session got no route, and a window opened across the
 edits sent 49 nets of one bank channel on detours of over twice their length.

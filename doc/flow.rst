@@ -38,7 +38,13 @@ make target starts from the database of the stage before.
      - ``6_final.odb``, ``6_final.gds``
 
 The flow runs on four threads (``NUM_CORES``) with the slow and fast corners
-loaded together (``CORNERS = slow fast``). The SRAMs' Liberty is read from the
+loaded together (``CORNERS = slow fast``), and routing on eight. Two runs of
+one commit at these thread counts give the same databases. Hooks never order
+design objects by their handles, which are addresses that differ from run to
+run: the tree step once sorted the port registers so, named its trim buffers
+in a different order in each run, and the router then took the nets in a
+different order (runs r31 and r32, whose databases were identical up to the
+tree step and differed from it on). The SRAMs' Liberty is read from the
 kit's own SRAM views (``libs.ref/sg13g2_sram/lib``), which give the data-out
 capacitance limit as 0.064 pF, the same files that sign-off reads. The
 platform's copies of those files write the limit as the string ``6.4e-14``,
@@ -88,7 +94,11 @@ its own tie. For the first synthesis of the full RTL:
        3,774,700 um²)
 
 The generator now takes the core as these fixed figures, and
-``scripts/check_floorplan.py`` holds the placed die to them.
+``scripts/check_floorplan.py`` holds the placed die to them. Since placement
+shares tie cells (section Scan), the generator's planned cell area counts one
+tie for every eight loads of each tie master, the fewest that placement can
+reach: 523,494 um² with 804 ties, 50.6% of the core, on the synthesis of
+commit 4ebc230. The outline stays as derived.
 
 Zones and macros
 ~~~~~~~~~~~~~~~~
@@ -392,6 +402,20 @@ stage of a synchronizer among them) never ends a chain, since its output would
 then also reach a scan output. The ``scan_out`` ports, which the RTL ties low,
 are driven from the last flop of each chain through the port buffer.
 
+The floorplan stage gives every constant input its own ``sg13g2_tiehi`` or
+``sg13g2_tielo`` (7.26 um² each), one for each flop without a reset and each
+constant SRAM pin. Once the chains are stitched, ``flow/tie_share.tcl``
+groups the loads of each tie master by 40 um square tiles of the core, up to
+eight loads a group, drives each group from the group's own tie nearest its
+centre and removes the other ties. A tie output has no timing arc, so its
+only limits are the library's default fanout of 8 and capacitance of 0.3 pF.
+Eight gate pins of about 3 fF and the wire of one tile, at most about 160 um
+or 35 fF, stay far under that capacitance, and the wire stays among its
+loads. Smaller tiles leave fewer loads to share: on run r33's placed
+database, 20, 30, 40 and 60 um tiles left 2,833, 1,650, 1,310 and 1,094 of
+the 6,426 ties. At 40 um the ties lose about 37,000 um², 5.8% of release
+1.1's standard-cell area.
+
 Clock tree
 ----------
 
@@ -484,12 +508,22 @@ sign-off does: the kit's OpenRCX rules, sign-off's via resistances, and the
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The
 extraction runs on a written copy in a session of its own
 (``route_extract.tcl``), because ``extract_parasitics`` removes the router's
-min-area patches from the database that it extracts. The nets that the repair
-changes are estimated from the global routes. The first round repairs slew,
+min-area patches from the database that it extracts. After each extraction
+the constraints are read again, so that the port budgets count from the
+register nearest the mean clock arrival on the extracted wires, as sign-off
+picks it. The register that the tree stage picks on estimated wires can lie
+well off that mean once the design is routed: on run r33's database the
+tree stage's pick, ``u_band.g_pair[1].read_data[43]``, was clocked 0.034 ns
+later at the fast corner than sign-off's, and this stage read the input-port
+hold of ``cmd_data[124]`` at +0.052 ns where sign-off read +0.018 ns. Picked
+again on the extracted wires, the same path read +0.0177 ns. The nets that
+the repair changes are estimated from the global routes. The first round repairs slew,
 capacitance and fanout (15% margin), then setup (0.05 ns margin) and hold
-(0.05 ns margin, setup kept; with 0.02 ns, run r27 left an input-port path
-to ``u_cmd_in.spare_word[72]`` at -0.008 ns at the fast corner on sign-off's
-extraction, where this stage read it above 0.02 ns). Setup is repaired every time, because the design
+(0.05 ns margin, setup kept). With the reference register picked on the
+extracted wires, this stage's hold at the fast corner agrees with sign-off's
+to within a few picoseconds (run record "r34 and r35"), so the 0.05 ns margin
+leaves sign-off's hold above its 0.02 ns aim with room for the detailed
+router's changes in the last round. Setup is repaired every time, because the design
 repair buffers high fanout with ``sg13g2_buf_1`` where it likes, which cost
 one run 0.76 ns on a write-data path. Only the new and resized cells are legalized:
 every other cell is locked around detailed placement. The wires of every net
@@ -507,11 +541,9 @@ inside 1.0 to 1.3 ns: a delay stage ahead of its SRAM clock pins as
 ``sg13g2_buf_4``, ``_8`` or ``_16``, or a new drive for one of the two stages
 ahead of them (``sram_lead.tcl``, which the ECO's routing round uses too).
 Where no single edit keeps the 0.03 ns margin at both ends, a stage together
-with a new drive for one of those two stages is taken if it does better: run
-r31's round read pair 0's window 1.124 to 1.327 ns, 0.203 ns wide, chose an
-``sg13g2_buf_8`` stage and left its earliest lead at 1.024 ns. The combined
-edit has been tried on r31's final database only (run record "r30 to r32"),
-not yet in a full run.
+with a new drive for one of those two stages is taken if it does better,
+because a launch window about 0.2 ns wide leaves too little play for the
+single edits' steps (run r31's pair 0, run record "r30 to r32").
 The edits are tried outside the router's incremental window, and only the
 chosen ones are made and routed within it. Run r24, without the round, read
 pairs 0 to 2 at up to 1.294, 1.311 and 1.300 ns, because its routing took
