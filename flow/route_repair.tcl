@@ -185,17 +185,37 @@ if {[llength $lead_edits]} {
     lead_pairs
 }
 
-# round 2 gives each net still over its limit, or within 3% of it, a strong buffer of its own, at the
-# pin edge for an SRAM output and at the driver otherwise. The resizer places its buffers on the
-# straight line between pins, which runs across the bank columns, so nets that detour round a column
-# can stay over.
-set violating [rfe_near_limit_pins]
-if {[llength $violating]} {
+# setup endpoints within the margin whose worst path has a gate (no buffer or register) driving
+# more than 60 fF on its extracted wires. Routing can couple such a net to a neighbour, which the
+# repair's estimate of the net misses: it then takes a pin swap or a small resize as a fix, and the
+# rerouted net is as slow as before. A strong buffer at the driver takes the load off the gate.
+proc rfe_setup_pins {} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                continue
+            }
+            if {[regexp {^(sg13g2_s?df|sg13g2_dl|sg13g2_buf_|sg13g2_s?lgcp|RM_)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            if {[[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max] > 0.06e-12} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# each listed net gets a strong buffer of its own, at the pin edge for an SRAM output and at the
+# driver otherwise
+set ::rfe_buffer_count 0
+proc rfe_buffer_round {names stage} {
     set pins_before [rfe_net_pins]
     set masters_before [rfe_masters]
     global_route -start_incremental
     set drivers {}
-    foreach name $violating {
+    foreach name $names {
         set pin [get_pins $name]
         set net [get_nets -of_objects $pin]
         foreach driver [get_pins -of_objects $net -filter "direction == output"] {
@@ -217,15 +237,30 @@ if {[llength $violating]} {
             set cell sg13g2_buf_8
         }
         insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
-            -buffer_name route_repair_buffer_$count -net_name route_repair_net_$count
+            -buffer_name route_repair_buffer_$::rfe_buffer_count -net_name route_repair_net_$::rfe_buffer_count
+        incr ::rfe_buffer_count
         incr count
     }
-    puts "route_repair: round 2 buffered $count nets"
+    puts "route_repair: $stage buffered $count nets"
     repair_design -slew_margin 15 -cap_margin 15
     rfe_repair_timing
     rfe_legalize_and_route $pins_before $masters_before
     rfe_extract
-    rfe_report round2
+    rfe_report $stage
+}
+
+# round 2 buffers each net still over its limit, or within 3% of it, and the heavy nets of setup
+# paths within the margin. The resizer places its buffers on the straight line between pins, which
+# runs across the bank columns, so nets that detour round a column can stay over.
+set violating [lsort -unique [concat [rfe_near_limit_pins] [rfe_setup_pins]]]
+if {[llength $violating]} {
+    rfe_buffer_round $violating round2
+}
+
+# the heavy nets of setup paths that the rerouting of round 2 left under the margin
+set setup_pins [rfe_setup_pins]
+if {[llength $setup_pins]} {
+    rfe_buffer_round $setup_pins round2_setup
 }
 
 # round 3, for what the rerouting of round 2 left
