@@ -534,7 +534,19 @@ the router takes round the column can stay over its limit. After a second
 extraction, a second round therefore gives each net still over its limit a
 strong buffer of its own (``sg13g2_buf_4`` 12 um outside the pin edge of an
 SRAM output, ``sg13g2_buf_8`` at any other driver), repairs again, routes the
-changes and extracts once more. Between the first and second rounds, each
+changes and extracts once more. The same round buffers the heavy nets of the
+setup paths that keep less than the 0.05 ns margin: every net on such a
+path's worst path that a gate (no buffer, register or macro) drives with more
+than 60 fF on its extracted wires. Routing can couple a long net to a
+neighbour that the repair's estimate of the net does not see, so the repair
+takes a pin swap or a small resize as a fix and the rerouted net stays as
+slow. In run r34 the net ``_24008_`` of ``u_pattern``'s write-word path read
+25 fF of coupling to one neighbour on 330 um of Metal5 (107 fF in all
+against 50 fF in run r33), ``sg13g2_nand2_1`` took 0.87 ns to drive it, and
+the repair left the path at -0.104 ns at slow after a pin swap that its
+estimate read at +0.304 ns. A strong buffer at the driver takes the load
+off the gate (about 0.5 ns on that net). If a setup path is still short
+after the round, its heavy nets are buffered once more. Between the first and second rounds, each
 pair's SRAM clock lead is read on the extracted wires, and a pair within
 0.03 ns of 1.3 ns or over it gets the edit that leaves its lead furthest
 inside 1.0 to 1.3 ns: a delay stage ahead of its SRAM clock pins as
