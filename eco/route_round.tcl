@@ -14,6 +14,10 @@ foreach size {512x64 256x64 64x64} {
 }
 source $platform/setRC.tcl
 
+# the late kit's banned cells stay out of the round's repairs, as in the swap stage
+set banned [split [string trim [read [open $::env(ECO_DONT_USE)]]] "\n"]
+set_dont_use [concat $banned {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+
 # extraction with the updated rules of each corner on a written copy, in sessions of their own,
 # because extract_parasitics drops the router's min-area patches from the database it extracts. The
 # constraints are read after the wires, so that the port budgets count from the register nearest

@@ -130,6 +130,7 @@ $(ECO_ROUTE_ODB): $(ECO_SWAP_ODB) eco/route.tcl eco/route_round.tcl eco/extract.
 	  ECO_PLATFORM=$(KIT_PLATFORM) ECO_SRAM_LIBS=$(ECO_SRAM_LIBS) ECO_SDC=$(ECO_SDC) \
 	  ECO_RULES_SLOW=$(KIT_RULES_slow) ECO_RULES_TYPICAL=$(KIT_RULES_typical) ECO_RULES_FAST=$(KIT_RULES_fast) \
 	  ECO_ROUTE_SPEF=$(ECO_OBJECTS)/route.spef ECO_ROUTE_SRAM_LIMIT=$(ECO_ROUTE_SRAM_LIMIT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_DONT_USE=$(KIT_UPDATE)/dont_use.txt \
 	  /usr/bin/time -f 'eco_route: %e s, %M kB' $(ECO_OPENROAD) -exit eco/route.tcl > $(ECO_LOGS)/eco_2_route.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/eco_2_route.log; exit 1; }
 	@grep '^eco_route: ' $(ECO_LOGS)/eco_2_route.log
