@@ -214,7 +214,8 @@ resized channel 0's leaf driver, which clocked pair 0's launch registers
 earlier and left its earliest lead at 1.024 ns. The leads are then read again
 and their edits chosen, the nets over their limits are buffered, and hold is
 repaired last, to 0.05 ns at the fast corner (``ECO_HOLD_MARGIN``) with setup
-kept. For this the round extracts the routed copy with the updated slow and
+kept, from cells that the late kit allows (the swap stage's list of banned
+cells; run r36's round, without it, left six banned delay cells). For this the round extracts the routed copy with the updated slow and
 fast rules in sessions of their own, reads both corners and then the
 constraints, as the swap stage does. The swap stage repairs hold on the start
 database's wires only, and sign-off's ECO hold at the fast corner had been

@@ -30,12 +30,12 @@ and pin order.
      - ``SIGNOFF PASS rfe``, every own check passed
      - ``SIGNOFF PASS rfe_eco``, every ECO check but ``eco-clock`` passed
      - 38.94 and 39.87 mW
-   * - 1.2
-     - in preparation
-     -
-     -
-     -
-     -
+   * - 1.2 (hand-off hardening and area recovery)
+     - not made
+     - r36 and r37 (28d629e)
+     - ``SIGNOFF PASS rfe``, every own check passed
+     - ``SIGNOFF PASS rfe_eco``, ``eco-banned`` and ``eco-clock`` miss
+     - 38.65 and 39.56 mW
 
 Power is read on the testbench's sustained workload run (``+test=workload
 +seed=10``) at the typical corner, by sign-off's classes.
@@ -390,21 +390,41 @@ lead edit on the timing from before, and the stronger leaf then clocked some
 of pair 0's launch registers earlier. The round should make its resizes
 before its lead choice. Neither r32 nor r33 has had the release checks.
 
-Two later commits have had no full run yet. Commit 9da5387 shares each tie
-cell among up to eight loads in 40 um tiles at placement, which in a trial on
-run r33's placed database gave 1,310 ties against 6,426, about 37,000 um² of
-cell area less. It also sorts the port registers by name at the tree step, so
-that every run names the trim buffers alike. Commit ed1c07e makes the
-routed repair pick the port budgets' reference register again on its
-extracted wires, as sign-off picks it, because the tree step's pick read the
-input ports' hold 0.034 ns better than sign-off did on r33. In the ECO, the
-constraints are read after the wires for the same reason, and the routing
-round resizes the clock drivers first, then chooses the SRAM lead edits on the
-new arrivals, then repairs hold at the fast corner on the extracted wires.
-With that commit ``eco-clock`` left ``signoff/pending``.
-
 Release 1.2 (in preparation)
 ----------------------------
 
-Release 1.2 is in preparation. Its changes, commit, sign-off run and results
-will be given here when it is made.
+Release 1.2 is to close release 1.1's listed margin, makes the flow's hold agree
+with sign-off's, makes two runs of one commit give the same databases, and
+takes 6.1% off the standard-cell area by sharing tie cells (run record "r34
+to r37: hold that agrees with sign-off, shared ties and repeatable runs").
+
+- Placement shares each tie cell among up to eight loads in 40 um tiles
+  (commit 9da5387). The ties fell from 6,426 to 1,310 and the standard-cell
+  area from 638,926 to 599,979 um² on the frozen database.
+- The tree step sorts the port registers by name, so that every run names
+  its trim buffers alike (9da5387). Runs r31 and r32 had differed from the
+  tree step on, because the order came from the pins' addresses.
+- The routed repair picks the port budgets' reference register again on its
+  extracted wires, as sign-off picks it, and the ECO reads its constraints
+  after its wires (ed1c07e). The tree step's pick had read the input ports'
+  hold 0.034 ns better than sign-off on r33, and the ECO's 0.030 ns better.
+- The ECO's routing round resizes clock drivers first, then chooses the SRAM
+  lead edits on the new arrivals, then repairs hold at the fast corner on
+  extracted wires of both corners (ed1c07e). Release 1.1's ``eco-clock``
+  row left ``signoff/pending``.
+- The routed repair buffers the heavy nets of setup paths short of the
+  margin (28d629e), because run r34's routing coupled one such net to a
+  neighbour and left setup at -0.104 ns.
+
+Runs r36 and r37 were each a ``make signoff SIGNOFF_ARGS=--record`` of
+28d629e from a clean checkout, run side by side, and gave byte-identical
+frozen databases and the same sign-off figures. Both gave ``SIGNOFF PASS``
+for both databases, and every own check passed on the frozen database, with
+setup +0.629 ns, hold at fast +0.043 ns, 38.65 mW and 599,979 um² of
+standard cells. The ECO database passed sign-off with hold at fast +0.051 ns,
+39.56 mW and 624,360 um² (5.9% under release 1.1's 663,664 um²), but two of
+its own checks missed: six banned delay cells from the routing round's new
+hold repair (``eco-banned``), and a typical clock-pin slew of 0.123 ns on a
+root delay stage's net against the 0.120 ns aim (``eco-clock``). Release 1.2
+is therefore not made. The round now reads the banned-cell list; that commit
+has had no full run.

@@ -453,9 +453,9 @@ the first synthesis to come nearest the planned 31,000 instances, and is 1:
 the count without buffers and ties was 28,283 with one stepper, 33,825 with
 two and 39,282 with three (run record r01).
 
-The 31,000 was an estimate. The routed block has 41,437 standard-cell
-instances and ten SRAMs (run r17, the closing run of the frozen database),
-counted as integration counts them, with fill left out:
+The 31,000 was an estimate. The routed block of release 1.2 has 35,246
+standard-cell instances and ten SRAMs (runs r36 and r37, which gave the same
+database), counted as integration counts them, with fill left out:
 
 .. list-table::
    :header-rows: 1
@@ -463,23 +463,25 @@ counted as integration counts them, with fill left out:
    * - Class
      - Instances
    * - logic
-     - 23,288
+     - 22,377
    * - scan flops
      - 4,982
    * - clock tree
-     - 1,701
+     - 1,467
    * - timing repair buffers
-     - 4,714
+     - 4,709
    * - hold buffers
-     - 108
-   * - tie cells (one for each flop without reset and each constant SRAM pin)
-     - 6,426
+     - 227
+   * - tie cells (each shared by up to eight constant inputs)
+     - 1,310
    * - antenna diodes
-     - 218
+     - 174
 
-The hold buffers rose from 46 (run r12) to 108 when the flow began to repair
-the link outputs' hold against the neighbours' later trees. The planned size
-of the block is therefore 41,400 standard-cell instances.
+Until release 1.1 every constant input had a tie cell of its own, 6,426 in
+all, and the block had 40,486 standard cells (run r29). Placement now shares
+them (chapter Flow, floorplan and constraints, section Scan), which took
+about 37,000 um² off the cell area. The planned size of the block is
+therefore 35,300 standard-cell instances.
 
 Implementation
 --------------

@@ -344,3 +344,43 @@ Runs
      - 0
      -
      - r30_signoff.rst
+   * - r34
+     - 7b556a1
+     - make signoff: SIGNOFF FAIL rfe on setup at slow (-0.104 ns, a routing-coupled net of u_pattern's write-word path); every other check and every own check passes; hold +0.043 ns at fast; 38.65 mW; stopped in the ECO's routing stage
+     - -0.104
+     - -0.327
+     - +0.043 (fast)
+     - 0
+     - 0
+     - 599,937
+     - r34_signoff.rst
+   * - r35
+     - 7b556a1
+     - routed repair, identical to r34 up to it; stopped
+     - -0.104 (routed repair)
+     -
+     - -0.005 (routed repair, flow's output guard)
+     - 0
+     -
+     -
+     - r34_signoff.rst
+   * - r36
+     - 28d629e
+     - make signoff: SIGNOFF PASS rfe (28 checks), every own check passes; ECO: SIGNOFF PASS rfe_eco (29 checks), ECO checks eco-banned (6 banned delay cells from the routing round's hold repair) and eco-clock (typical clock-pin slew 0.123 ns against the 0.120 ns aim) fail; 38.65 and 39.56 mW
+     - +0.629 (ECO +0.547)
+     - 0.000
+     - +0.043 (ECO +0.051, fast)
+     - 0
+     - 0
+     - 599,979 (ECO 624,360)
+     - r34_signoff.rst
+   * - r37
+     - 28d629e
+     - as r36, with byte-identical frozen databases and the same sign-off figures; ECO as r36
+     - +0.629 (ECO +0.547)
+     - 0.000
+     - +0.043 (ECO +0.051, fast)
+     - 0
+     - 0
+     - 599,979 (ECO 624,360)
+     - r34_signoff.rst

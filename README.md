@@ -6,76 +6,79 @@ display-list interpreter into one span per line, fills the spans with a brush,
 tile and halftone mask under any ROP3 code into a two-buffer band memory of
 eight 512x64 SRAMs, and drains finished 16-line bands of 8,192 pixels to the
 video formatter. It is built flat for 115.2 MHz on IHP SG13G2, with ten SRAM
-macros and 40,486 standard cells (run r29). The frozen database on the kit as
+macros and 35,246 standard cells (run r36). The frozen database on the kit as
 released and the ECO database on the kit's late release share one die of
 2,447.52 x 1,542.24 um and the same macros, pins and pin order.
 
-![routed layout of run r29, one colour a unit](runs/layout_routed.png)
+![routed layout of run r36, one colour a unit](runs/layout_routed.png)
 
 ## Targets and measured results
 
-The current release is 1.1, commit bc919c3, whose flow, RTL and constraints
-are those of 17588d0. Every figure comes from run r29, a `make signoff
-SIGNOFF_ARGS=--record` of 17588d0 from a clean checkout (record in `runs/`).
-Timing uses sign-off's extraction (capacitance times 1.12 at slow and 0.88 at
-fast, the late kit's rules for the ECO database), which the own clock and
-port scripts read too, keeping 0.03 ns inside each window.
+The current release is 1.1 (commit bc919c3, run r29; its figures are in the
+release notes). The table gives the latest full run, r36, a `make signoff
+SIGNOFF_ARGS=--record` of 28d629e from a clean checkout; run r37 of the same
+commit, side by side, gave byte-identical frozen databases and the same
+figures (record in `runs/`). Both databases pass sign-off, and two ECO
+checks miss (bold, listed in `signoff/pending`), so r36 is not a release. Timing uses sign-off's extraction
+(capacitance times 1.12 at slow and 0.88 at fast, the late kit's rules for the
+ECO database), which the own clock and port scripts read too, keeping 0.03 ns
+inside each window.
 
-| Target (specification) | Limit | Frozen database (r29, 17588d0) | ECO database (r29, 17588d0) |
+| Target (specification) | Limit | Frozen database (r36, 28d629e) | ECO database (r36, 28d629e) |
 | --- | --- | --- | --- |
-| power on the sustained workload, typical corner | <= 42 mW | 38.94 mW (clock network 10.52, sequential 14.50, SRAM 10.83, combinational 3.08) | 39.87 mW (10.87, 14.66, 10.83, 3.50) |
-| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.378 ns func, +4.133 ns shift (typical +2.184, fast +2.914) | +0.606 ns func, +4.733 shift (typical +2.104, fast +2.867) |
-| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.116, +0.060, +0.014 ns, both modes | +0.076, +0.047, +0.007 ns, both modes |
-| electrical: slew, capacitance (SRAM data out 64 fF), fanout 8 | none over | none over in any mode or corner, worst 291.7 fF of 300 fF, SRAM input slew 0.555 of 0.595 ns | none over, worst 283.6 fF of 300 fF, SRAM input slew 0.570 of 0.595 ns |
-| clk_core insertion delay and register skew | <= 3.0 ns and <= 0.6 ns | 2.819 and 0.457 ns slow, 1.770 and 0.280 typical, 1.213 and 0.206 fast | 2.856 and 0.447 ns slow, 1.816 and 0.294 typical, 1.233 and 0.207 fast |
-| port register arrival, and against the register mean, slow | 2.6 to 3.0 ns, within 0.4 ns | 2.658 to 2.819 ns, +0.146 to +0.307 ns | 2.704 to 2.856 ns, +0.141 to +0.292 ns |
-| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | pair 0 1.072 to 1.241, pair 1 1.130 to 1.263, pair 2 1.090 to 1.164, pair 3 1.100 to 1.239 ns | pair 0 1.080 to 1.247, pair 1 1.057 to 1.205, pair 2 1.127 to 1.198, pair 3 1.078 to 1.248 ns |
-| port hold against the neighbours' 3.0 ns trees | slack >= 0 | command +0.347, video +0.422 at slow, +0.064 and +0.116 at fast | +0.420 and +0.380 at slow, +0.105 and +0.126 at fast (`make eco-checks`) |
-| clock-pin slew, typical | <= 150 ps | 111.6 ps | **136.3 ps, inside the limit but 0.014 ns short of the 0.03 ns margin (open)** |
+| power on the sustained workload, typical corner | <= 42 mW | 38.65 mW (clock network 10.22, sequential 14.50, SRAM 10.83, combinational 3.10) | 39.56 mW (10.55, 14.65, 10.83, 3.52) |
+| clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.629 ns func, +3.523 ns shift (typical +2.175, fast +2.914) | +0.547 ns func, +4.499 shift (typical +2.042, fast +2.838) |
+| hold at slow, typical and fast, 0.05 ns uncertainty | slack >= 0 | +0.172, +0.102, +0.043 ns, both modes | +0.185, +0.109, +0.051 ns, both modes |
+| electrical: slew, capacitance (SRAM data out 64 fF), fanout 8 | none over | none over in any mode or corner, worst 290.1 fF of 300 fF, SRAM input slew 0.567 of 0.595 ns | none over, SRAM input slew 0.542 of 0.595 ns |
+| clk_core insertion delay and register skew | <= 3.0 ns and <= 0.6 ns | 2.850 and 0.476 ns slow, 1.798 and 0.300 typical, 1.235 and 0.221 fast | 2.898 and 0.465 ns slow, 1.835 and 0.298 typical, 1.258 and 0.218 fast |
+| port register arrival, and against the register mean, slow | 2.6 to 3.0 ns, within 0.4 ns | 2.695 to 2.850 ns, +0.125 to +0.280 ns | 2.753 to 2.898 ns, +0.110 to +0.255 ns |
+| SRAM clock lead over each pair's registers, slow | 1.0 to 1.3 ns | pair 0 1.136 to 1.229, pair 1 1.109 to 1.248, pair 2 1.070 to 1.202, pair 3 1.087 to 1.213 ns | pair 0 1.086 to 1.186, pair 1 1.131 to 1.270, pair 2 1.110 to 1.238, pair 3 1.134 to 1.243 ns |
+| port hold against the neighbours' 3.0 ns trees | slack >= 0 | command +0.333, video +0.329 at slow, +0.055 and +0.093 at fast | +0.688 and +0.392 at slow, +0.265 and +0.129 at fast (`make eco-checks`) |
+| clock-pin slew, typical | <= 150 ps | 111 ps | **123 ps, inside the limit but 0.003 ns short of the 0.03 ns margin (open)** |
 | command and video link budgets (3.5 and 4.3 ns, video 40 fF), register port (20 ns each way) | met | sdc check passes | sdc check passes |
-| hold buffers | < 8% of cell area | 272, 0.70% | 0.64% of cell area |
-| banned cells of the late kit | none on the ECO database | present, as the kit then allowed | 0 (12,068 on the frozen database) |
+| hold buffers | < 8% of cell area | 227, 0.62% | 0.45% of cell area |
+| banned cells of the late kit | none on the ECO database | present, as the kit then allowed | **6 `sg13g2_dlygate4sd3_1` from the routing round's hold repair (open; fixed in the script since, not yet run)** |
 | outline, macros, pins, pin order | die at most 3,774,700 um², unchanged by the ECO | 2,447.52 x 1,542.24 um, 3,774,663 um² (fixed) | unchanged (sign-off's frozen check, `make eco-macros`) |
-| core aspect, starting utilization | 1.6:1, 52% | 1.597, 51.75% (53.8% after routing) | 54.4% after the ECO |
+| core aspect, starting utilization | 1.6:1, 52% | 1.597, 51.75% (52.7% after routing) | 53.4% after the ECO |
 | pin sides | cmd, reg, clocks, resets, scan west, vid east | every pin in its planned place | pin-order check |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | routing and grid checks pass | same |
-| static IR drop per rail | <= 3% | 0.132% (1.59 mV) VDD, 0.078% VSS | 0.136% (1.63 mV) VDD, 0.080% VSS |
+| static IR drop per rail | <= 3% | 0.135% (1.62 mV) VDD, 0.079% VSS | 0.139% (1.67 mV) VDD, 0.083% VSS |
 | DRC and LVS | no marker | pass (main and extra rules), no router marker, no antenna violation | pass |
 | equivalence | equivalent | RTL to netlist passes (4,982 registers, 101 outputs) | ECO netlist to frozen netlist passes |
-| size | about 31,000 instances (estimate), ten SRAMs | 40,486 standard cells (logic 22,377, scan flops 4,982, clock tree 1,556, timing repair 4,694, hold 272, ties 6,426, diodes 179) | 41,017 standard cells |
+| size and standard-cell area | about 31,000 instances (estimate), ten SRAMs | 35,246 standard cells, 599,979 um², 6.1% less than release 1.1 (logic 22,377, scan flops 4,982, clock tree 1,467, timing repair 4,709, hold 227, ties 1,310, diodes 174) | 35,691 standard cells, 624,360 um², 5.9% less than release 1.1 |
 | long-span rate, drain active and idle | >= 750 and >= 1000 permille | 750 and 1000 | 750 and 1000 |
 | bench, coverage, mutants, gate simulation | pass, 90% lines and branches | pass, 100% lines and branches, mutants 100%, control 95% | pass |
 
 ## Releases and status
 
-Release 1.0 is commit 1eb6cac, on run r17's databases, which passed sign-off
-and every own check. Release 1.1 (power recovery) is commit bc919c3, on run
-r29's databases, which passed `signoff run --release`, the view checks, every
-own check and every ECO check but `eco-clock`. The release notes
-(`doc/releases.rst`) give each release's changes, runs and results.
-
-**Release 1.2: in preparation, not yet made.**
-
-Release 1.1 lists one miss, `eco-clock`, so its ECO database is not signed
-off in full. Its typical clock-pin slew is 136.3 ps at
-`u_band.g_pair[1].write_data[40]$_DFF_P_/CLK`, inside sign-off's 150 ps but
-over the 120 ps that the own clock figures' margin asks (frozen database
-111.6 ps), because the ECO's rerouting gave an `sg13g2_buf_4` launch trim's
-net across bank 1 83% more wire. The last full run (r33, commit 4ebc230) read
-the slew at 0.116 ns but missed pair 0's earliest SRAM lead (1.024 ns against
-the 1.03 ns margin), because the ECO's routing round resized a leaf driver
-after choosing the lead edit. Since commit ed1c07e the round resizes first
-and `signoff/pending` is empty, but no full run has used that commit yet.
+Release 1.0 is commit 1eb6cac, on run r17's databases. Release 1.1 (power
+recovery) is commit bc919c3, on run r29's databases, and lists one margin
+(`eco-clock`, typical clock-pin slew 136 ps against the 120 ps aim). Release
+1.2 (hand-off hardening and area recovery) is not made. Run r36 gave
+`SIGNOFF PASS` for both databases, passed every own check, the frozen
+database's `signoff run --release` and the view and pin-order checks of both
+databases, but its ECO database holds six banned delay cells (`eco-banned`)
+and misses the clock-pin slew margin by 3 ps (`eco-clock`). The script fix
+for the first is committed and has had no full run. The release notes (`doc/releases.rst`) give each
+release's changes, runs and results; releases 1.0 and 1.1 rebuild from their
+own commits.
 
 ## Known weaknesses
 
-- Sign-off's ECO hold slack at fast is thin (+0.007 ns in release 1.1, +0.0004
-  in r32, +0.001 in r33), and r31's ECO failed by 0.008 ns from `scan_in[1]`.
 - Extraction reads the tree up to 0.11 ns off its placement estimate by
   branch (r23, r24). The trims and the routed lead round absorb this, and in
-  r29 the earliest port register is 0.028 ns above its margin.
-- In r29 the routed repair read `cmd_ready`'s hold at fast at -0.010 ns, where
-  sign-off read every output at +0.162 ns or more. This was not looked into.
+  r36 the earliest port register is 0.065 ns above its margin.
+- The flow's own mode holds the command and video outputs 0.3 ns later than
+  the link budgets, against the neighbours' later trees, so the routed
+  repair reads `cmd_ready`'s hold at fast at -0.005 ns (r36) where sign-off
+  reads +0.296 ns. The whole difference is that guard; every other hold
+  endpoint agrees with sign-off to 0.001 ns.
+- The global-route stage's database of run r34 differed from r35's in 817
+  bytes that hold no instance, net, pin or guide; the cause was not traced,
+  and r35, r36 and r37 wrote the same file.
+- About 100 hold buffers on scan hops have more slack on the routed wires
+  than their own delay, and 1,016 repeaters serve `scan_en`; neither was
+  recovered (run record "r34 to r37").
 - The `--seed 3` mutant draw fails its 85% bar on the 1.1 RTL (25 of 30), as
   two equivalence proofs run out of time (the default draw passes). One
   mutant (`take` inverted for the bridge's `addr_q`) survives in sign-off's
