@@ -426,5 +426,7 @@ standard cells. The ECO database passed sign-off with hold at fast +0.051 ns,
 its own checks missed: six banned delay cells from the routing round's new
 hold repair (``eco-banned``), and a typical clock-pin slew of 0.123 ns on a
 root delay stage's net against the 0.120 ns aim (``eco-clock``). Release 1.2
-is therefore not made. The round now reads the banned-cell list; that commit
-has had no full run.
+is therefore not made, although ``signoff run --release`` passed on both
+databases (29 and 30 checks, in a checkout of 5e1e3b7 holding r36's
+databases) and the view and pin-order checks passed on both. The round now
+reads the banned-cell list; that commit has had no full run.

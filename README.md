@@ -55,13 +55,14 @@ Release 1.0 is commit 1eb6cac, on run r17's databases. Release 1.1 (power
 recovery) is commit bc919c3, on run r29's databases, and lists one margin
 (`eco-clock`, typical clock-pin slew 136 ps against the 120 ps aim). Release
 1.2 (hand-off hardening and area recovery) is not made. Run r36 gave
-`SIGNOFF PASS` for both databases, passed every own check, the frozen
-database's `signoff run --release` and the view and pin-order checks of both
-databases, but its ECO database holds six banned delay cells (`eco-banned`)
-and misses the clock-pin slew margin by 3 ps (`eco-clock`). The script fix
-for the first is committed and has had no full run. The release notes (`doc/releases.rst`) give each
-release's changes, runs and results; releases 1.0 and 1.1 rebuild from their
-own commits.
+`SIGNOFF PASS` for both databases, and `signoff run --release` passed on
+both in a checkout of 5e1e3b7 holding them. Every own check passed on the
+frozen database, and the view and pin-order checks passed on both. Its ECO
+database, however, holds six banned delay cells (`eco-banned`) and misses the
+clock-pin slew margin by 3 ps (`eco-clock`). The script fix for the first is
+committed and has had no full run. The release notes (`doc/releases.rst`)
+give each release's changes, runs and results; releases 1.0 and 1.1 rebuild
+from their own commits.
 
 ## Known weaknesses
 
