@@ -36,6 +36,10 @@ cause); neither is part of a check.
      - 28d629e
      - as t11
      - see section Results
+   * - t12
+     - fe2c6ec
+     - ECO routing round takes the list of banned cells
+     - no banned cell on r36's swap database routed
 
 Repeatable runs
 ---------------
@@ -417,7 +421,13 @@ six ``sg13g2_dlygate4sd3_1``, a delay cell that the late kit bans: the
 routing round's new hold repair chose them, because the round did not take
 the swap stage's list of banned cells (sign-off's own checks do not judge
 the late kit's list, so ``SIGNOFF PASS rfe_eco`` stands). The round now reads
-that list; no full run has used it yet. ``eco-clock`` read the typical
+that list (fe2c6ec). Trial t12 ran that round alone on r36's swap database
+(eight threads, not the flow's four): its hold repair read +0.0503 ns at
+fast, the routed database read +0.0394 ns on the flow's own view (the video
+outputs' guard), the leads and the one clock net over the aim came out as in
+r36, and ``scripts/banned_cells.py`` counted no banned cell of 168,624
+instances. No full run has used the fix yet, so the ECO's sign-off on it is
+not known. ``eco-clock`` read the typical
 clock-pin slew at 0.123 ns at ``clock_trunk_gate3_1/A``, against the 0.120 ns
 aim, on the net of the root delay stage ``clock_root_delay20011``. The round
 listed it (0.1230 ns) but an ``sg13g2_buf_16`` has no stronger size; the two
