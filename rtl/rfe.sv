@@ -50,12 +50,15 @@ module rfe #(
     .rst_sync_n (reg_rst_n)
   );
 
-  // the core reset as the register side sees it
-  rfe_reset_sync u_core_alive_sync (
-    .clk        (clk_reg),
-    .rst_n      (rst_core_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_alive)
+  // The core reset as the register side sees it: both edges of the pin are synchronized, so that
+  // every register-side decision takes the assertion at one clk_reg edge.
+  rfe_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_core_alive_sync (
+    .clk      (clk_reg),
+    .rst_n    (reg_rst_n),
+    .data_in  (rst_core_n),
+    .data_out (core_alive)
   );
 
   // scan chains are stitched after synthesis
@@ -82,6 +85,7 @@ module rfe #(
   logic        render_buffer;
   logic        band_start;
   logic        band_end;
+  logic        band_buffer;
   logic        error_valid;
   logic [3:0]  error_cause;
   logic [3:0]  error_opcode;
@@ -118,6 +122,7 @@ module rfe #(
     .render_buffer (render_buffer),
     .band_start    (band_start),
     .band_end      (band_end),
+    .band_buffer   (band_buffer),
     .error_valid   (error_valid),
     .error_cause   (error_cause),
     .error_opcode  (error_opcode),
@@ -340,9 +345,9 @@ module rfe #(
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .render_buffer    (render_buffer),
     .band_start       (band_start),
     .band_end         (band_end),
+    .band_buffer      (band_buffer),
     .buffer_free      (buffer_free),
     .drain_busy       (drain_busy),
     .band_done        (band_done),

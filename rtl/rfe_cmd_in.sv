@@ -28,6 +28,7 @@ module rfe_cmd_in
   output logic         render_buffer,
   output logic         band_start,
   output logic         band_end,
+  output logic         band_buffer,
 
   output logic         error_valid,
   output logic [3:0]   error_cause,
@@ -248,11 +249,7 @@ module rfe_cmd_in
       band_y_q <= 16'd0;
       render_buffer_q <= 1'b0;
       next_buffer <= 1'b0;
-      band_start <= 1'b0;
-      band_end <= 1'b0;
     end else begin
-      band_start <= open_band;
-      band_end <= close_band;
       if (open_band) begin
         band_open_q <= 1'b1;
         band_y_q <= head_word[15:0];
@@ -267,6 +264,11 @@ module rfe_cmd_in
   assign band_open = band_open_q;
   assign band_y = band_y_q;
   assign render_buffer = render_buffer_q;
+
+  // the drain takes and hands over buffers at the edge where the band opens or closes
+  assign band_start = open_band;
+  assign band_end = close_band;
+  assign band_buffer = open_band ? next_buffer : render_buffer_q;
 
   // error report
   always_comb begin

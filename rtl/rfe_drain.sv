@@ -3,9 +3,9 @@ module rfe_drain (
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic        render_buffer,
   input  logic        band_start,
   input  logic        band_end,
+  input  logic        band_buffer,
   output logic [1:0]  buffer_free,
   output logic        drain_busy,
   output logic        band_done,
@@ -48,8 +48,8 @@ module rfe_drain (
   logic [FIFO_DEPTH-1:0]       fifo_last;
 
   // buffer ownership
-  assign start_select = band_start ? (render_buffer ? 2'b10 : 2'b01) : 2'b00;
-  assign end_select = band_end ? (render_buffer ? 2'b10 : 2'b01) : 2'b00;
+  assign start_select = band_start ? (band_buffer ? 2'b10 : 2'b01) : 2'b00;
+  assign end_select = band_end ? (band_buffer ? 2'b10 : 2'b01) : 2'b00;
   assign done_select = finished ? (drain_buffer ? 2'b10 : 2'b01) : 2'b00;
 
   always_ff @(posedge clk or negedge rst_n) begin

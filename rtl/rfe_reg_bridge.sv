@@ -37,6 +37,8 @@ module rfe_reg_bridge (
   logic        start;
   logic        complete;
   logic        abandon;
+  logic [1:0]  start_history;
+  logic        opened_late;
 
   // core side
   logic        request_seen;
@@ -74,6 +76,19 @@ module rfe_reg_bridge (
   assign complete = request_level && acknowledge_seen;
   assign abandon = request_level && !core_alive;
 
+  // The core reset reaches these decisions two edges after the synchronizer first samples it. A
+  // request that opened at either of those edges opened after the reset, so it is withdrawn
+  // without reg_ack and waits for the core.
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      start_history <= '0;
+    end else begin
+      start_history <= {start_history[0], start};
+    end
+  end
+
+  assign opened_late = |start_history;
+
   always_ff @(posedge clk_reg) begin
     if (start) begin
       hold_write <= reg_write;
@@ -82,7 +97,7 @@ module rfe_reg_bridge (
     end
   end
 
-  // a core reset ends the open access with read data 0
+  // a core reset ends an access opened before it with read data 0
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request_level <= 1'b0;
@@ -91,8 +106,10 @@ module rfe_reg_bridge (
     end else begin
       if (abandon) begin
         request_level <= 1'b0;
-        ack_q <= 1'b1;
-        rdata_q <= 32'd0;
+        if (!opened_late) begin
+          ack_q <= 1'b1;
+          rdata_q <= 32'd0;
+        end
       end else if (complete) begin
         request_level <= 1'b0;
         ack_q <= 1'b1;

@@ -4,7 +4,10 @@ module rfe_bridge_checker (
   input logic        clk_reg,
   input logic        clk_core,
   input logic        armed,
+  input logic        test_mode,
+  input logic        rst_reg_n,
   input logic        start,
+  input logic        abandon,
   input logic        hold_write,
   input logic [15:0] hold_addr,
   input logic [31:0] hold_wdata,
@@ -22,6 +25,19 @@ module rfe_bridge_checker (
     else begin
       $display("BENCH FAIL %0.1f ns: register bridge: request payload changed without start", $realtime);
       $error("request payload changed without start");
+    end
+
+  // The register side's decisions may change only at a clk_reg edge, or in its own reset. A core
+  // reset that reached them between edges would let some of their registers see it and others not.
+  realtime reg_edge_time = -1.0;
+
+  always @(posedge clk_reg)
+    reg_edge_time = $realtime;
+
+  always @(start or abandon)
+    if (armed && !test_mode && rst_reg_n && $realtime != reg_edge_time) begin
+      $display("BENCH FAIL %0.1f ns: register bridge: start or abandon changed between clk_reg edges", $realtime);
+      $error("start or abandon changed between clk_reg edges");
     end
 
   // clk_core side

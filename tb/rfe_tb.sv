@@ -373,12 +373,24 @@ module rfe_tb;
     end
   endtask
 
+  // each buffer is free, rendering for the open band or draining, in every STATUS read
+  function automatic void check_status_state(logic [31:0] value, string what);
+    if (value[0])
+      return;
+    if (value[2] && (value[6] ? value[5] : value[4]))
+      fail($sformatf("%s: STATUS %h shows the open band's buffer %0d free", what, value, value[6]));
+    if (!value[2] && !value[3] && !(value[4] && value[5]))
+      fail($sformatf("%s: STATUS %h shows a buffer that is not free with no band open and the drain idle", what, value));
+  endfunction
+
   task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
     bit done;
     repeat (random_range(STREAM_REG, 0, 3)) @(negedge clk_reg);
     reg_access(1'b0, address, random_word(STREAM_REG), value, done);
     if (!done)
       fail($sformatf("read of %h did not complete", address));
+    else if (address == REG_STATUS)
+      check_status_state(value, "STATUS read");
   endtask
 
   task automatic reg_write_word(input logic [15:0] address, input logic [31:0] value);
@@ -1518,6 +1530,48 @@ module rfe_tb;
       push_command(reserved_word(4'hA + 4'(i % 6)));
     wait_commands_done(10000);
     reg_expect(REG_ERROR_INFO, 32'hFFFF_0000, 32'hFFFF_0000, "error count after 65,540 errors");
+
+    run_status_sweep();
+  endtask
+
+  // STATUS read with its sample one clk_core cycle later each time, across the cycle in which
+  // BAND_START takes a free buffer and across the hand-over at BAND_END, with no other band draining
+  task automatic status_probe(input bit band_end, input int delay);
+    logic [31:0] value;
+    bit done;
+    string command;
+    command = band_end ? "BAND_END" : "BAND_START";
+    @(negedge clk_reg);
+    fork
+      begin
+        repeat (delay) @(posedge clk_core);
+        if (band_end)
+          send_band_end();
+        else
+          send_band_start(random_range(STREAM_MAIN, 0, 65535));
+      end
+      reg_access(1'b0, REG_STATUS, random_word(STREAM_REG), value, done);
+    join
+    if (done)
+      check_status_state(value, $sformatf("STATUS read across %s, %0d cycles", command, delay));
+    else
+      fail("STATUS read in the sweep did not complete");
+  endtask
+
+  task automatic run_status_sweep();
+    ready_always = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int delay = 8; delay < 24; delay++) begin
+        wait_video_done(50000);
+        repeat (20 + pass) @(posedge clk_core);
+        status_probe(1'b0, delay);
+        wait_commands_done(10000);
+        repeat (40) @(posedge clk_core);
+        status_probe(1'b1, delay);
+        wait_commands_done(10000);
+      end
+    end
+    wait_video_done(50000);
   endtask
 
   // sustained workload: long spans with the drain idle and with the drain active
