@@ -110,13 +110,18 @@ simulated; the cover column names what has been run here since.
        makes the core take the old request as new, and a register-side reset
        makes it see a request nobody made. With a level handshake, a reset
        that clears address and data while the core samples them writes the
-       wrong register.
+       wrong register. A core reset that reaches the register side's flops
+       as data between ``clk_reg`` edges is taken at different edges by
+       different flops, so an access can be both withdrawn and repeated.
      - high
      - A four-phase level handshake with payload registers that have no reset.
-       The core reset is synchronized into ``clk_reg`` and ends an open
-       request there. After a register-side reset no access starts until the
+       Both edges of the core reset reach the ``clk_reg`` side through a
+       two-flop synchronizer on that side's reset, and only its output
+       drives the register side's decisions. An access taken before the reset
+       was first sampled ends with read data 0, one taken since is withdrawn
+       and waits. After a register-side reset no access starts until the
        core's acknowledge is low. Both resets have a minimum length of 100 ns.
-     - bench run ``+test=reset_sweep`` (each reset in every cycle of a register transfer at 100 ns, no repeated or invented access) and ``+test=resets``
+     - bench run ``+test=reset_sweep`` (each reset in every cycle of a register transfer at 100 ns, no repeated or invented access; it judges the core reset by the time of assertion, not by ``clk_reg`` edge, and misses as listed), ``+test=resets``, and the extra bench's assertion that ``start`` and ``abandon`` change only at ``clk_reg`` edges
    * - S2
      - A lost second trapezoid word makes the next trapezoid's first word be
        dropped as out of position, so its second word completes the earlier

@@ -269,7 +269,9 @@ a clock, and are released through a two-flop synchronizer in their own domain.
 The minimum lengths hold while ``clk_core`` runs more than twice as fast as
 ``clk_reg``, as it does in functional operation, and ``clk_reg`` must run
 while either reset is asserted, since the register side must see each reset at
-a ``clk_reg`` edge. The requester on the register port must lower
+a ``clk_reg`` edge. At other times ``clk_reg`` may stop while no access is
+open, and ``reg_irq`` then follows the core within three ``clk_reg`` cycles of
+the restart. The requester on the register port must lower
 ``reg_req`` while ``rst_reg_n`` is asserted. The outcome of each reset alone,
 in mid-traffic, is given in the chapter Interface (section Resets).
 

@@ -288,7 +288,10 @@ A word that cannot be used is dropped, counted and recorded in
 Cause 2 drops the first word and not the second, so that a lost second word
 never joins two trapezoids and never hides a band command. When the new word
 is itself in error (a reserved opcode, say), two errors are counted, cause 2
-first, and ``ERROR_INFO`` shows the second. Cause 4 is found when
+first, and ``ERROR_INFO`` shows the second. Cause 2 is recorded when the new
+word is decoded, before that word waits for its own condition (a
+``BAND_START`` whose buffer is still draining, say), so ``CMD_ERROR`` and
+``reg_irq`` can rise while the new word still waits. Cause 4 is found when
 ``TRAP_EDGES`` completes the trapezoid, so it records opcode 0x2.
 
 ``TRAP_COUNT`` counts every trapezoid accepted while a band is open, with a
@@ -307,8 +310,10 @@ already presented stays valid until it is taken, as the link rule requires.
 ``BAND_DONE`` is set, and the buffer becomes free, when the drain has cleared
 the buffer's last word. Up to five of the band's last words, the one with
 ``vid_last`` among them, may then still wait in the output FIFO behind a
-stalled formatter. The next band's words follow the last word of a band with
-no gap.
+stalled formatter. The output FIFO holds no gap between two bands. The drain
+leaves one slot empty between them, so with the formatter ready and the next
+band already handed over, its first word follows the last word of the band
+before by eight ``clk_core`` cycles.
 
 Register port
 -------------
@@ -357,8 +362,10 @@ Registers
      - RO
      -
      - [0] clear pass running; [1] render busy (a trapezoid or write in
-       flight); [2] band open; [3] drain busy; [4] buffer 0 free; [5] buffer 1
-       free; [6] buffer of the open or last band
+       flight); [2] band open; [3] drain busy, the drain owns a buffer (0
+       while a drained band's last words still wait in the output FIFO);
+       [4] buffer 0 free; [5] buffer 1 free; [6] buffer of the open or last
+       band, 0 before the first band after reset
    * - 0x000C
      - ``IRQ_STATUS``
      - RW1C
@@ -392,6 +399,11 @@ Registers
      - 0
      - words written by rendering since reset, wrapping
 
+A band command changes ``STATUS`` bits [2] to [6] at one ``clk_core`` edge,
+so a read never shows the open band's buffer free, or a buffer that is not
+free with no band open and the drain idle. While [0]
+is set, [1] can read 0 or 1, [4] and [5] read 1, and [2], [3] and [6] read 0.
+
 When a bit of ``IRQ_STATUS`` is set by the core in the same cycle as a write
 of 1 clears it, the set wins. ``reg_irq`` is high while any bit of
 ``IRQ_STATUS`` is high together with its bit of ``IRQ_ENABLE``, delayed by
@@ -418,10 +430,10 @@ bypassed.
        and both buffers (by the clear pass)
      - ``cmd_ready`` and ``vid_valid`` are low while it is asserted and until
        the clear pass has ended, 512 ``clk_core`` cycles after the
-       synchronized release. An access open on the register port ends with
-       ``reg_ack`` and ``reg_rdata`` 0, and its effect is lost with the
-       registers. A new request waits, with ``reg_ack`` low, until the core is
-       out of reset. The register side keeps its own state.
+       synchronized release. An open access ends with ``reg_ack`` and
+       ``reg_rdata`` 0 unless it completes first, and a request that opens
+       after the reset waits for the core, as given below by ``clk_reg``
+       edge. The register side keeps its own state.
    * - ``rst_reg_n`` alone
      - 100 ns (two ``clk_reg`` periods)
      - every ``clk_reg`` register
@@ -436,18 +448,48 @@ bypassed.
 
 An access is open from the second rising edge of ``clk_reg`` at which
 ``reg_req`` is high, when the register side takes it, until ``reg_ack``
-rises. A request that is not yet open when ``rst_core_n`` is asserted waits,
-and is performed once after the core leaves reset.
+rises.
+
+The register side samples ``rst_core_n`` at each rising edge of ``clk_reg``
+through a two-flop synchronizer and acts on it two edges later. Let E be the
+first edge at which it samples the reset asserted. An assertion inside the
+synchronizer's setup and hold window is sampled at that edge or at the next,
+and every register-side decision then follows the same E. A request near a
+core reset has one of these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - ``reg_ack`` rises at E or E + 1
+     - the access completes as usual, with its read data; a write is then
+       lost with the registers
+   * - open before E, no ``reg_ack`` by E + 1
+     - ``reg_ack`` rises at E + 2 with ``reg_rdata`` 0, and the access's
+       effect is lost with the registers
+   * - opens at E or E + 1
+     - withdrawn at E + 2 with ``reg_ack`` low, then performed once after the
+       core leaves reset
+   * - not yet open at E + 1
+     - waits with ``reg_ack`` low, then performed once after the core leaves
+       reset
+
+E + 2 is at most the fourth ``clk_reg`` edge after the assertion, so with a
+reset of the minimum length ``reg_ack`` can rise after the release. The
+register side sees the release two edges after the synchronizer samples it,
+and opens a waiting request at the next edge.
 
 The requester must lower ``reg_req`` while ``rst_reg_n`` is asserted. A
 request still high after the release is taken as a new one once the core's
 acknowledge is seen low.
 
 The minimum lengths come from the register handshake. ``rst_core_n`` must be
-seen by the register side at one ``clk_reg`` edge while it is still asserted,
-so that an open request is withdrawn before the core leaves reset. Otherwise
-the core could take that request as a new one after the release. Two
-``clk_reg`` periods cover one edge with margin for the reset's own tree.
+sampled by the register side's synchronizer at one ``clk_reg`` edge while it
+is still asserted, so that an open request is ended or withdrawn. Otherwise
+the request would stay open after the core, which lost it with its reset,
+has left reset, and ``reg_ack`` would never rise. Two ``clk_reg`` periods
+cover one edge with margin for the reset's own tree.
 ``rst_reg_n`` must likewise be seen at a ``clk_reg`` edge by the register
 side's synchronizers. The core pipeline, the links and the clear pass are reset
 asynchronously and need no more than the cells' own pulse width. These rules

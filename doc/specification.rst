@@ -265,7 +265,8 @@ arrives, then offers the whole trapezoid to ``rfe_span_order``. The framing
 rules are those of the Interface chapter.
 
 A load waits until every earlier trapezoid has left the aligners (the load
-barrier), then goes to the aligners in one cycle. A word has left the aligners
+barrier), then goes to the aligners in one cycle. Loads go at most one every
+two cycles, since the decoder is idle in the cycle after each load. A word has left the aligners
 once the issue stage has taken it from the halftone aligner's output register
 (the protocol model takes the earlier point, the output register itself, and
 passes with it). The barrier is a
@@ -397,7 +398,9 @@ Buffer ownership
 Each buffer is free, rendering or draining. ``BAND_START`` takes a free buffer
 for rendering, ``BAND_END`` passes it to the drain once the last write has
 landed, and the drain frees it after clearing its last word. Render and drain
-never own one buffer together.
+never own one buffer together. The band's open state, its render buffer and
+both buffers' ownership change at the same ``clk_core`` edge, when the band
+command takes effect.
 
 Register bridge
 ~~~~~~~~~~~~~~~
@@ -409,9 +412,13 @@ side synchronizes the level with two flops, performs the access once on its
 rising edge, holds the read data in a holding register without reset, and
 raises its acknowledge level, which the ``clk_reg`` side synchronizes in turn
 before raising ``reg_ack``. Each side lowers its level after seeing the
-other's fall. ``rst_core_n`` is synchronized into ``clk_reg``: while it is
-seen asserted, an open request is ended with ``reg_ack`` and read data 0, and
-no new request is taken. After ``rst_reg_n`` the ``clk_reg`` side starts no
+other's fall. Both edges of ``rst_core_n`` reach the ``clk_reg`` side
+through a two-flop synchronizer on that side's own reset, and every
+``clk_reg`` register that acts on the core reset reads only its output. When
+it shows the reset, an access taken before the reset was first sampled is
+ended with ``reg_ack`` and read data 0, one taken at either of the two edges
+since is withdrawn without ``reg_ack`` and waits, and no new request is
+taken. After ``rst_reg_n`` the ``clk_reg`` side starts no
 access until it sees the core's acknowledge low.
 
 Number ranges

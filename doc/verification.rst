@@ -259,6 +259,16 @@ the ports:
      - ``reg_ack`` stays low until the core is out of reset, then the access
        is performed once and a read returns the register's value
 
+These cases are chosen by the moment of assertion, while the Interface
+(Resets) gives the outcome by ``clk_reg`` edge, counted from the edge E at
+which the register side's synchronizer first samples the reset. The two
+differ in two places. An access taken before E with no ``reg_ack`` by
+E + 1 gets it at E + 2, more than 100 ns after the assertion and so after a
+reset of the minimum length has ended, and a read whose ``reg_ack`` rises at
+E or E + 1 returns the register's value. The sweep therefore fails on the RTL, with 11 of
+its 40 core resets out of line, and stands as a listed miss until its cases
+follow the Interface.
+
 After every reset the bench reads ``IRQ_ENABLE``. After a core reset it must
 hold 0, or the written 3 when the write was not yet taken, so a write is never
 lost, repeated or replayed. After ``rst_reg_n`` alone it must be 0 or 3 (3 when

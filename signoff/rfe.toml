@@ -51,7 +51,7 @@ reason = "bits 113 to 96 of every command word are reserved, and no register fie
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-flop synchronizers in each domain that uses them"
+reason = "both resets are asserted asynchronously and released through two-flop reset synchronizers in their own domains; the register side takes both edges of rst_core_n as data through a two-flop synchronizer on its own reset, and no other register reads it"
 
 [[crossing]]
 scheme = "other"
