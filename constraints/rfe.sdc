@@ -134,3 +134,6 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set reset_inputs [get_ports {rst_core_n rst_reg_n}]
 set_max_delay 8.68 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+# rst_core_n is also data to the register side's synchronizer. The zero input delay on clk_reg only
+# gives that path a start, so that the bound above applies to it.
+set_input_delay 0.0 -clock clk_reg [get_ports rst_core_n]
