@@ -101,6 +101,50 @@ proc eco_clock_slew {} {
 set ::sram_lead_log eco_route
 source [file join [file dirname [info script]] .. flow sram_lead.tcl]
 
+# A clock driver over the aim that has no stronger size gets a twin on its own input net, and the
+# twin takes the half of its loads on one side, split along the wider spread of their places.
+proc eco_split_clock_stage {inst} {
+    set block [ord::get_db_block]
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set name [$inst getName]_twin
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $twin_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    foreach load [lrange $loads 0 [expr {$half - 1}]] {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    lappend ::sram_lead_resized $name
+    puts "eco_route: clock driver [$inst getName] drove [llength $loads] pins, $half moved to its twin $name"
+    return 1
+}
+
 proc eco_net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -147,7 +191,11 @@ if {[dict size $over] || [llength $pairs] || [dict size $clock_drivers] || $hold
         set inst [$block findInst $name]
         set cell [[$inst getMaster] getName]
         if {![dict exists $stronger $cell]} {
-            puts "eco_route: clock driver $name is $cell, which has no stronger buffer here, left to the checks"
+            if {[string match sg13g2_buf_* $cell] && [eco_split_clock_stage $inst]} {
+                incr resized
+            } else {
+                puts "eco_route: clock driver $name is $cell, which has no stronger buffer and no loads to share, left to the checks"
+            }
             continue
         }
         $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $cell]]
@@ -218,7 +266,8 @@ if {[dict size $over] || [llength $pairs] || [dict size $clock_drivers] || $hold
             incr rerouted
         }
     }
-    puts "eco_route: $stages SRAM clock stages added or resized, $resized clock drivers resized, $count buffers added, $rerouted nets routed again"
+    puts "eco_route: $stages SRAM clock stages added or resized, $resized clock drivers resized or split, $count buffers added, $rerouted nets routed again"
+    global_connect
     global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/eco_congestion_electrical.rpt
     detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc_electrical.rpt -droute_end_iter 64 -verbose 1
     set left [check_antennas]
