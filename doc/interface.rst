@@ -402,7 +402,8 @@ Registers
 A band command changes ``STATUS`` bits [2] to [6] at one ``clk_core`` edge,
 so a read never shows the open band's buffer free, or a buffer that is not
 free with no band open and the drain idle. While [0]
-is set, [1] can read 0 or 1, [4] and [5] read 1, and [2], [3] and [6] read 0.
+is set the pipeline is empty and no band is open, so [1], [2], [3] and [6]
+read 0 and [4] and [5] read 1.
 
 When a bit of ``IRQ_STATUS`` is set by the core in the same cycle as a write
 of 1 clears it, the set wins. ``reg_irq`` is high while any bit of
