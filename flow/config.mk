@@ -94,6 +94,6 @@ $(RFE_RESULTS)/2_2_floorplan_macro.odb: $(addprefix $(RFE_FLOW_DIR)/,macros.tcl 
 $(RFE_RESULTS)/2_4_floorplan_pdn.odb: $(addprefix $(RFE_FLOW_DIR)/,pdn.tcl check_grid.tcl)
 $(RFE_RESULTS)/3_3_place_gp.odb: $(addprefix $(RFE_FLOW_DIR)/,scan_stitch.tcl tie_share.tcl)
 $(RFE_RESULTS)/3_5_place_dp.odb: $(RFE_FLOW_DIR)/check_place.tcl
-$(RFE_RESULTS)/4_1_cts.odb: $(addprefix $(RFE_FLOW_DIR)/,cts_pre.tcl cts_sram_detach.tcl cts_regions.tcl post_cts.tcl cts_balance.tcl cts_sram_branch.tcl cts_delay.tcl)
+$(RFE_RESULTS)/4_1_cts.odb: $(addprefix $(RFE_FLOW_DIR)/,cts_pre.tcl cts_sram_detach.tcl cts_regions.tcl post_cts.tcl cts_macro_leaves.tcl cts_balance.tcl cts_sram_branch.tcl cts_delay.tcl)
 $(RFE_RESULTS)/5_1_grt.odb: $(addprefix $(RFE_FLOW_DIR)/,route_global.tcl route_antennas.tcl)
 $(RFE_RESULTS)/5_2_route.odb: $(RFE_FLOW_DIR)/route_repair.tcl
