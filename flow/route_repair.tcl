@@ -273,4 +273,33 @@ if {[llength [rfe_violating_pins]] || [worst_slack -max -corner slow] < 0 || [wo
     rfe_legalize_and_route $pins_before $masters_before
     rfe_extract
 }
+
+# round 4: a driver still over its limit takes the next drive of its own cell. In run r40 round 3
+# left a drive-1 write-data register feeding two SRAM data pins at 0.623 ns against 0.595 ns.
+set violating [rfe_violating_pins]
+if {[llength $violating]} {
+    set pins_before [rfe_net_pins]
+    set masters_before [rfe_masters]
+    global_route -start_incremental
+    set resized [dict create]
+    foreach name $violating {
+        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+            set inst [[sta::sta_to_db_pin $driver] getInst]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $resized [$inst getName]] || ![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+                continue
+            }
+            set stronger [[ord::get_db] findMaster $stem[expr {$drive * 2}]]
+            if {$stronger eq "NULL"} {
+                puts "route_repair: $master at [$inst getName] has no stronger drive, left to sign-off"
+                continue
+            }
+            $inst swapMaster $stronger
+            dict set resized [$inst getName] 1
+            puts "route_repair: round4 [$inst getName] resized from $master to [$stronger getName]"
+        }
+    }
+    rfe_legalize_and_route $pins_before $masters_before
+    rfe_extract
+}
 rfe_report after
