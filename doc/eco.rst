@@ -198,7 +198,13 @@ margin): a copy of the routed database is extracted with the updated typical
 rules and timed in a session of its own (``eco/clock_slew.tcl``), and a clock
 net with a pin over 0.115 ns gets the next drive up for its driver,
 ``sg13g2_buf_8`` for an ``sg13g2_buf_4`` and ``sg13g2_buf_16`` for an
-``sg13g2_buf_8``; an ``sg13g2_buf_16`` is left as it is and reported. The
+``sg13g2_buf_8``. An ``sg13g2_buf_16`` with two loads or more gets a twin on
+its input net, which takes the half of its loads on one side, split along
+their wider spread. This came after run r36, whose root delay stage
+``clock_root_delay20011`` read 0.123 ns and had no stronger size; in run r39
+the root delay stage ``clock_root_delay19967`` (0.1215 ns) gave three of its
+six loads to its twin. A driver with one load is left as it is and
+reported. The
 rerouting of the swapped flops' clock nets gave some of them up to twice their
 wire and an antenna diode: 0.136 ns at one of pair 1's write-data registers in
 run r29 and 0.140 ns on channel 0's leaf in run r30, whose frozen databases

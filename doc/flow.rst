@@ -470,7 +470,13 @@ of wire, and the ECO's rerouting of one of them (56 to 103 fF) gave the
 worst typical clock-pin slew, 0.136 ns. Each SRAM group then gets stages
 until it leads the middle of its own launch registers' window by about 1.17 ns
 at the slow corner on the placement estimate, and its last two stages take
-the drives nearest that aim (``cts_delay.tcl``). Sign-off's extraction reads
+the drives nearest that aim (``cts_delay.tcl``). Registers that placement
+puts on the far side of an SRAM from their leaf driver then get a leaf
+buffer of their own at their centre, fed from the input net of the nearest
+leaf driver on their side (``cts_macro_leaves.tcl``), because a leaf routed
+round a macro of 785 um doubles its wire: in run r39 three of pair 0's
+registers between banks 1 and 2 read 0.173 ns of clock-pin slew at the
+typical corner on a channel-0 leaf with 184 fF of wire. Sign-off's extraction reads
 the leads up to about 0.07 ns shorter than the estimate at a window's late
 end and 0.03 ns at its early end (run r17). Under the late kit the ECO raises them by 0.04 to
 0.11 ns after its routing, and the ECO's routing stage brings them back

@@ -36,6 +36,13 @@ and pin order.
      - ``SIGNOFF PASS rfe``, every own check passed
      - ``SIGNOFF PASS rfe_eco``, ``eco-banned`` and ``eco-clock`` miss
      - 38.65 and 39.56 mW
+   * - 1.2, after the register bridge repair
+     - not made
+     - r42 (6e32283) and r41 (ECO of r40)
+     - ``SIGNOFF OPEN rfe`` (reset sweep), ``clock-figures`` and
+       ``port-timing`` miss
+     - ``SIGNOFF OPEN rfe_eco`` (reset sweep), ``eco-clock`` misses
+     - 38.59 and 39.54 mW
 
 Power is read on the testbench's sustained workload run (``+test=workload
 +seed=10``) at the typical corner, by sign-off's classes.
@@ -430,3 +437,31 @@ is therefore not made, although ``signoff run --release`` passed on both
 databases (29 and 30 checks, in a checkout of 5e1e3b7 holding r36's
 databases) and the view and pin-order checks passed on both. The round now
 reads the banned-cell list; that commit has had no full run.
+
+Since r36 the RTL changed in two places (commit d9ae200), so both databases
+were laid out again (run record "r38 to r40: register bridge reset and
+buffer ownership repair"):
+
+- The register bridge takes both edges of ``rst_core_n`` through a two-flop
+  synchronizer on its own reset, and withdraws a request that opened after
+  the reset was first sampled. The Interface (Resets) gives the outcome of a
+  request near a core reset by ``clk_reg`` edge. The testbench's reset sweep
+  judges it by the moment of assertion and fails 11 of its 40 core resets,
+  so bench, gate simulation, coverage and mutants stand open.
+- The band state and both buffers' ownership change at one ``clk_core``
+  edge, so ``STATUS`` never shows an open band's buffer free.
+- ``rst_core_n`` has a zero input delay on ``clk_reg``, so that its path
+  into the new synchronizer falls under the reset bound (d468f86).
+- The tree step gives registers across an SRAM from their leaf driver a leaf
+  of their own on their side (f179028), the routed repair gives a driver
+  still over its limit the next drive (6e32283), and the ECO routing round
+  splits a clock driver that has no stronger size (6db91a7).
+
+Run r42 (6e32283) gave ``SIGNOFF OPEN rfe`` with only the reset sweep's rows
+open, setup +0.324 ns, hold at fast +0.046 ns, 38.59 mW and 598,356 um². Its
+own clock check misses a typical clock slew of 0.139 ns at a chain stage's
+input and its port check a video setup of -0.005 ns against the neighbours'
+tree. Run r41, the ECO of r40's frozen database, gave ``SIGNOFF OPEN
+rfe_eco`` with no banned cell, hold at fast +0.047 ns, 39.54 mW and
+622,539 um², and ``eco-clock`` misses (pair 3's lead 1.015 ns, typical
+clock slew 0.126 ns). Release 1.2 is not made.

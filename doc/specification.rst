@@ -460,9 +460,9 @@ the first synthesis to come nearest the planned 31,000 instances, and is 1:
 the count without buffers and ties was 28,283 with one stepper, 33,825 with
 two and 39,282 with three (run record r01).
 
-The 31,000 was an estimate. The routed block of release 1.2 has 35,246
-standard-cell instances and ten SRAMs (runs r36 and r37, which gave the same
-database), counted as integration counts them, with fill left out:
+The 31,000 was an estimate. The routed frozen block has 35,260 standard-cell
+instances and ten SRAMs (run r42), counted as integration counts them, with
+fill left out:
 
 .. list-table::
    :header-rows: 1
@@ -470,19 +470,19 @@ database), counted as integration counts them, with fill left out:
    * - Class
      - Instances
    * - logic
-     - 22,377
+     - 22,438
    * - scan flops
      - 4,982
    * - clock tree
-     - 1,467
+     - 1,398
    * - timing repair buffers
-     - 4,709
+     - 4,640
    * - hold buffers
-     - 227
+     - 281
    * - tie cells (each shared by up to eight constant inputs)
-     - 1,310
+     - 1,329
    * - antenna diodes
-     - 174
+     - 192
 
 Until release 1.1 every constant input had a tie cell of its own, 6,426 in
 all, and the block had 40,486 standard cells (run r29). Placement now shares

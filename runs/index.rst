@@ -384,3 +384,53 @@ Runs
      - 0
      - 599,979 (ECO 624,360)
      - r34_signoff.rst
+   * - r38
+     - d9ae200
+     - placement check: one unconstrained endpoint (the new synchronizer's input)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r38_signoff.rst
+   * - r39
+     - d468f86 (ECO stages of 6db91a7)
+     - frozen and ECO to sign-off; frozen fails the clocks check (0.173 ns typical clock slew on a leaf routed round bank 1); ECO sign-off stopped on a pending row, rerun: all but the record check pass
+     - +0.366 (ECO +0.412)
+     - 0.000
+     - +0.049 (ECO +0.037, fast)
+     - 0
+     - 0
+     - 598,462 (ECO 623,790)
+     - r38_signoff.rst
+   * - r40
+     - f179028
+     - frozen to sign-off: fails electrical (SRAM data input slew 0.623 ns on banks 6 and 7); ECO step stopped, run as r41
+     - +0.324
+     - 0.000
+     - +0.046 (fast)
+     - 0
+     - 0
+     - 598,355
+     - r38_signoff.rst
+   * - r41
+     - 18fed1b (on r40's frozen database)
+     - ECO to sign-off: SIGNOFF OPEN rfe_eco, eco-clock misses (pair 3 lead 1.015 ns, typical clock slew 0.126 ns)
+     - +0.448
+     - 0.000
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 622,539
+     - r38_signoff.rst
+   * - r42
+     - 6e32283 (r40's databases up to global routing)
+     - frozen to sign-off: SIGNOFF OPEN rfe; clock-figures (0.139 ns) and port-timing (video setup -0.005 ns) miss
+     - +0.324
+     - 0.000
+     - +0.046 (fast)
+     - 0
+     - 0
+     - 598,356
+     - r38_signoff.rst
