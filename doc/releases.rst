@@ -38,7 +38,7 @@ and pin order.
      - 38.65 and 39.56 mW
    * - 1.2, after the register bridge repair
      - not made
-     - r42 (6e32283) and r41 (ECO of r40)
+     - r42 and r43 (6e32283)
      - ``SIGNOFF OPEN rfe`` (reset sweep), ``clock-figures`` and
        ``port-timing`` miss
      - ``SIGNOFF OPEN rfe_eco`` (reset sweep), ``eco-clock`` misses
@@ -457,11 +457,10 @@ buffer ownership repair"):
   still over its limit the next drive (6e32283), and the ECO routing round
   splits a clock driver that has no stronger size (6db91a7).
 
-Run r42 (6e32283) gave ``SIGNOFF OPEN rfe`` with only the reset sweep's rows
+Runs r42 and r43 (6e32283) gave ``SIGNOFF OPEN rfe`` with only the reset sweep's rows
 open, setup +0.324 ns, hold at fast +0.046 ns, 38.59 mW and 598,356 um². Its
 own clock check misses a typical clock slew of 0.139 ns at a chain stage's
 input and its port check a video setup of -0.005 ns against the neighbours'
-tree. Run r41, the ECO of r40's frozen database, gave ``SIGNOFF OPEN
-rfe_eco`` with no banned cell, hold at fast +0.047 ns, 39.54 mW and
+tree. Its ECO, r43, gave ``SIGNOFF OPEN rfe_eco`` with no banned cell, hold at fast +0.047 ns, 39.54 mW and
 622,539 um², and ``eco-clock`` misses (pair 3's lead 1.015 ns, typical
 clock slew 0.126 ns). Release 1.2 is not made.

@@ -434,3 +434,13 @@ Runs
      - 0
      - 598,356
      - r38_signoff.rst
+   * - r43
+     - 6e32283 (on r42's frozen database)
+     - ECO to sign-off: SIGNOFF OPEN rfe_eco, no banned cell, eco-clock misses (pair 3 lead 1.015 ns, typical clock slew 0.126 ns); figures as r41
+     - +0.448
+     - 0.000
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 622,539
+     - r38_signoff.rst

@@ -176,3 +176,71 @@ The ECO of r40's frozen database ran as r41, ``make signoff-eco
 SIGNOFF_ARGS=--record`` in a checkout of 18fed1b holding a copy of r40's
 build folder, side by side with r40's frozen sign-off to save time; r40's
 own ECO step was stopped.
+
+Results
+-------
+
+Run r42 is the frozen flow of commit 6e32283. Its checkout held a copy of
+r40's build folder, with every committed file dated before it except
+``flow/route_repair.tcl``, so that ``make signoff SIGNOFF_ARGS=--record``
+began at the routed stage; the stages before it have the same inputs as
+r40's. Round 4 resized the register::
+
+    route_repair: round4 u_band.g_pair\[3\].write_data\[26\]$_DFF_P_ resized from sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+
+and sign-off read ``SIGNOFF OPEN rfe``, the reset sweep's rows open and
+every other check passing. Its ECO ran as r43 (``make signoff-eco
+SIGNOFF_ARGS=--record`` of 6e32283 on a copy of r42's build folder) and read
+``SIGNOFF OPEN rfe_eco``. The ECO's swap stage gives every banned register
+the next drive, so r41's and r43's ECO databases have the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r39 frozen
+     - r42 frozen
+     - r43 ECO
+   * - sign-off
+     - FAIL (clocks)
+     - OPEN (reset sweep)
+     - OPEN (reset sweep)
+   * - setup at slow, func
+     - +0.366 ns
+     - +0.324 ns
+     - +0.448 ns
+   * - hold at fast
+     - +0.049 ns
+     - +0.046 ns
+     - +0.047 ns
+   * - typical clock slew, register pins (sign-off)
+     - 173.3 ps
+     - 99.6 ps
+     - 103.0 ps
+   * - typical clock slew, every tree pin (own)
+     - 0.173 ns
+     - 0.139 ns
+     - 0.126 ns
+   * - worst SRAM input slew at slow
+     - within the limit
+     - 0.5895 of 0.5952 ns
+     - 0.481 ns
+   * - register skew at slow
+     - 0.517 ns
+     - 0.516 ns
+     - 0.478 ns
+   * - power, typical
+     - 38.61 mW
+     - 38.59 mW
+     - 39.54 mW
+   * - standard-cell area
+     - 598,462 um²
+     - 598,356 um²
+     - 622,539 um²
+   * - banned cells of the late kit
+     -
+     -
+     - 0
+
+Not run: ``signoff run --release`` (nothing may be open at a release), the
+hand-off views and the pin-order check on these databases.

@@ -17,17 +17,16 @@ released and the ECO database on the kit's late release share one die of
 The current release is 1.1 (commit bc919c3, run r29; its figures are in the
 release notes). The frozen column gives run r42, the frozen flow of commit
 6e32283 (a `make signoff SIGNOFF_ARGS=--record` that took r40's databases up
-to global routing, whose inputs it shares). The ECO column gives run r41,
-`make signoff-eco SIGNOFF_ARGS=--record` of 18fed1b on r40's frozen
-database, which differs from r42's by one register's drive (record "r38 to
-r40" in `runs/`). Sign-off reads `SIGNOFF OPEN` for both: every check passes
+to global routing, whose inputs it shares). The ECO column gives run r43,
+`make signoff-eco SIGNOFF_ARGS=--record` of the same commit on r42's frozen
+database (record "r38 to r40" in `runs/`). Sign-off reads `SIGNOFF OPEN` for both: every check passes
 but the reset sweep and what it blocks (bench, gate simulation, coverage,
 mutants). Misses of the own checks are in bold and listed in
 `signoff/pending`. Timing uses sign-off's extraction (capacitance times 1.12
 at slow and 0.88 at fast, the late kit's rules for the ECO database), which
 the own clock and port scripts read too, keeping 0.03 ns inside each window.
 
-| Target (specification) | Limit | Frozen database (r42, 6e32283) | ECO database (r41, on r40) |
+| Target (specification) | Limit | Frozen database (r42, 6e32283) | ECO database (r43, 6e32283) |
 | --- | --- | --- | --- |
 | power on the sustained workload, typical corner | <= 42 mW | 38.59 mW (clock network 10.12, sequential 14.51, SRAM 10.83, combinational 3.13) | 39.54 mW (10.46, 14.67, 10.83, 3.57) |
 | clk_core setup, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, slack >= 0 | +0.324 ns func, +3.535 ns shift (typical +1.833, fast +2.685) | +0.448 ns func, +4.844 shift (typical +2.239, fast +2.935) |
@@ -80,7 +79,7 @@ databases are laid out again from the repaired RTL. The release notes
   input reads 139 ps at typical, inside the 150 ps limit but over the aim.
   The tree step keeps registers on their side of a macro, not chain stages.
 - The ECO routing round repairs an SRAM lead only near the upper end of its
-  window, so r41's pair 3 kept 1.015 ns at the early end.
+  window, so r43's pair 3 kept 1.015 ns at the early end.
 - The frozen video outputs read -0.005 ns of setup against the neighbours'
   3.0 ns tree at slow in r42 (own port check, not traced; r39 read +0.029 ns).
 - The flow's own mode holds the command and video outputs 0.3 ns later than
