@@ -439,7 +439,7 @@ databases) and the view and pin-order checks passed on both. The round now
 reads the banned-cell list; that commit has had no full run.
 
 Since r36 the RTL changed in two places (commit d9ae200), so both databases
-were laid out again (run record "r38 to r40: register bridge reset and
+were laid out again (run record "r38 to r43: register bridge reset and
 buffer ownership repair"):
 
 - The register bridge takes both edges of ``rst_core_n`` through a two-flop

@@ -1,4 +1,4 @@
-r38 to r40: register bridge reset and buffer ownership repair
+r38 to r43: register bridge reset and buffer ownership repair
 =============================================================
 
 The RTL changed in two places (commit d9ae200). The register side now takes
@@ -36,6 +36,15 @@ with an empty HOME, four threads to the tree and eight after.
    * - r40
      - f179028
      - tree step keeps leaves on their side of the SRAMs
+     - frozen database fails sign-off's electrical check (SRAM data input
+       slew 0.623 ns)
+   * - r41
+     - 18fed1b
+     - ECO of r40's frozen database
+     - ``SIGNOFF OPEN rfe_eco``
+   * - r42, r43
+     - 6e32283
+     - routed repair's round 4; r43 is the ECO of r42
      - see section Results
 
 Bench on the RTL

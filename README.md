@@ -19,7 +19,7 @@ release notes). The frozen column gives run r42, the frozen flow of commit
 6e32283 (a `make signoff SIGNOFF_ARGS=--record` that took r40's databases up
 to global routing, whose inputs it shares). The ECO column gives run r43,
 `make signoff-eco SIGNOFF_ARGS=--record` of the same commit on r42's frozen
-database (record "r38 to r40" in `runs/`). Sign-off reads `SIGNOFF OPEN` for both: every check passes
+database (record "r38 to r43" in `runs/`). Sign-off reads `SIGNOFF OPEN` for both: every check passes
 but the reset sweep and what it blocks (bench, gate simulation, coverage,
 mutants). Misses of the own checks are in bold and listed in
 `signoff/pending`. Timing uses sign-off's extraction (capacitance times 1.12
@@ -96,7 +96,7 @@ databases are laid out again from the repaired RTL. The release notes
 - The reset sweep (`+test=reset_sweep`) fails on the RTL and on both
   netlists, because it expects an access open at a core reset to get
   `reg_ack` with read data 0 before a 100 ns reset ends, which a
-  synchronized reset cannot give (run record "r38 to r40"). While it fails,
+  synchronized reset cannot give (run record "r38 to r43"). While it fails,
   sign-off measures neither coverage nor mutants. In a scratch copy without
   that run, coverage read 99.4% of lines and 99.2% of branches and mutants
   93.3% (control 95.0%), with `u_reg_reset_sync.stage1` stuck at 1 and the
