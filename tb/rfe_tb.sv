@@ -466,20 +466,29 @@ module rfe_tb;
   realtime release_time = 0.0;
   realtime reg_done_time = 0.0;
 
-  // clk_reg edges, the edges at which the open request was high, and the last rise of reg_ack
+  // clk_reg edges, the edges at which the open request was high, the edge at which it opened, and
+  // the last rise of reg_ack
   longint reg_edges = 0;
+  realtime reg_rise_time = 0.0;
   int req_edges = 0;
-  int reset_req_edges = 0;
+  longint open_edge = 0;
   realtime ack_rise_time = 0.0;
   longint ack_rise_edge = 0;
 
   always @(posedge clk_reg) begin
     reg_edges++;
-    if (reg_req)
+    reg_rise_time = $realtime;
+    if (reg_req) begin
       req_edges++;
+      if (req_edges == 2)
+        open_edge = reg_edges;
+    end
   end
 
-  always @(posedge reg_req) req_edges = 0;
+  always @(posedge reg_req) begin
+    req_edges = 0;
+    open_edge = 0;
+  end
 
   always @(posedge reg_ack) begin
     ack_rise_time = $realtime;
@@ -489,6 +498,10 @@ module rfe_tb;
   longint irq_rise_edge = 0;
 
   always @(posedge reg_irq) irq_rise_edge = reg_edges;
+
+  localparam real SAMPLE_WINDOW_NS = 0.01;
+  longint first_sample_edge = 0;
+  longint last_sample_edge = 0;
 
   task automatic reset_pulse(input bit core, input bit regside, input real length);
     int offset;
@@ -508,7 +521,14 @@ module rfe_tb;
     if (regside)
       rst_reg_n = 1'b0;
     reset_time = $realtime;
-    reset_req_edges = req_edges;
+    // E, the first clk_reg edge at which the register side samples the core reset; an assertion at a
+    // clk_reg edge may be sampled at that edge or at the next
+    first_sample_edge = reg_edges + 1;
+    last_sample_edge = reg_edges + 1;
+    if ($realtime - reg_rise_time < SAMPLE_WINDOW_NS)
+      first_sample_edge = reg_edges;
+    if (reg_rise_time + reg_period - $realtime < SAMPLE_WINDOW_NS)
+      last_sample_edge = reg_edges + 2;
     #(length);
     if (core)
       rst_core_n = 1'b1;
@@ -1137,6 +1157,35 @@ module rfe_tb;
     check_model_registers(error_info(1, 4'h2, 4'h1), 32'd3, "edges word after a core reset between the two words");
   endtask
 
+  // The outcome of the last access near a core reset alone, if E is clk_reg edge number e
+  // (Interface, Resets); an empty string where it is one that the Interface gives.
+  function automatic string core_reset_verdict(input longint e, input bit write, input bit done,
+                                               input logic [31:0] value, output int outcome);
+    outcome = -1;
+    if (!done)
+      return "access near rst_core_n did not end with reg_ack";
+    if (ack_rise_time < reset_time || ack_rise_edge == e || ack_rise_edge == e + 1) begin
+      outcome = ack_rise_time < reset_time ? 0 : 1;
+      if (!write && value != ID_VALUE)
+        return $sformatf("read acknowledged at clk_reg edge E + %0d of rst_core_n returned %h", ack_rise_edge - e, value);
+      return "";
+    end
+    if (open_edge < e) begin
+      outcome = 2;
+      if (ack_rise_edge != e + 2)
+        return $sformatf("access open before edge E of rst_core_n got reg_ack at E + %0d, expected E + 2", ack_rise_edge - e);
+      if (value != 32'd0)
+        return $sformatf("access open before edge E of rst_core_n returned %h, expected 0", value);
+      return "";
+    end
+    outcome = 3;
+    if (ack_rise_time < release_time)
+      return "request that opened at or after edge E of rst_core_n was acknowledged during the reset";
+    if (!write && value != ID_VALUE)
+      return $sformatf("request that opened at or after edge E of rst_core_n read %h after the reset", value);
+    return "";
+  endfunction
+
   // reset asserted at every clk_core cycle of a register transfer
   task automatic run_reset_sweep();
     logic [31:0] value;
@@ -1144,7 +1193,7 @@ module rfe_tb;
     bit done;
     bit write;
     int span;
-    int outcomes [0:2];
+    int outcomes [0:3];
     longint start;
     longint released;
 
@@ -1164,7 +1213,7 @@ module rfe_tb;
     join
     $display("note: one register transfer spans %0d clk_core cycles", span);
 
-    for (int outcome = 0; outcome < 3; outcome++)
+    for (int outcome = 0; outcome < 4; outcome++)
       outcomes[outcome] = 0;
     for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset <= span + 2; offset++) begin
@@ -1188,28 +1237,28 @@ module rfe_tb;
           end
         join
 
-        // core reset alone: the access completed before it, was ended by it with read data 0,
-        // or had not been taken and waits for the core
+        // core reset alone, judged by clk_reg edge from E: the access completed before E or at E or
+        // E + 1 with its read data, was ended at E + 2 with read data 0, or opened at E or later and
+        // was performed once after the reset
         if (core && !regside) begin
-          if (!done) begin
-            fail($sformatf("access open at rst_core_n (offset %0d) did not end with reg_ack", offset));
-          end else if (ack_rise_time < reset_time) begin
-            outcomes[0]++;
-            if (!write && value != ID_VALUE)
-              fail($sformatf("read completed before rst_core_n (offset %0d) returned %h", offset, value));
-          end else if (reset_req_edges >= 2) begin
-            outcomes[1]++;
-            if (ack_rise_time > release_time)
-              fail($sformatf("access open at rst_core_n (offset %0d) was acknowledged only after the release", offset));
-            if (value != 32'd0)
-              fail($sformatf("access open at rst_core_n (offset %0d) returned %h, expected 0", offset, value));
+          string verdict;
+          int outcome;
+          verdict = "";
+          outcome = -1;
+          for (longint sample = first_sample_edge; sample <= last_sample_edge && outcome < 0; sample++) begin
+            string why;
+            int found;
+            why = core_reset_verdict(sample, write, done, value, found);
+            if (why == "")
+              outcome = found;
+            else if (verdict == "")
+              verdict = why;
+          end
+          if (outcome < 0) begin
+            fail($sformatf("%s (offset %0d)", verdict, offset));
           end else begin
-            outcomes[2]++;
-            later = 1'b1;
-            if (ack_rise_time < release_time)
-              fail($sformatf("request raised just before rst_core_n (offset %0d) was acknowledged during the reset", offset));
-            if (!write && value != ID_VALUE)
-              fail($sformatf("request raised just before rst_core_n (offset %0d) read %h after the reset", offset, value));
+            outcomes[outcome]++;
+            later = outcome == 3;
           end
         end
         if (core)
@@ -1245,8 +1294,10 @@ module rfe_tb;
         reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a reset during a transfer");
       end
     end
-    $display("note: accesses at rst_core_n: %0d completed before it, %0d ended by it with read data 0, %0d taken after it",
-             outcomes[0], outcomes[1], outcomes[2]);
+    $display("note: accesses at rst_core_n: %0d completed before it, %0d completed at E or E + 1, %0d ended at E + 2 with read data 0, %0d performed after it",
+             outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    if (outcomes[1] == 0 || outcomes[2] == 0 || outcomes[3] == 0)
+      fail("the reset sweep did not reach every outcome of an access near rst_core_n");
 
     // A request held from the release of rst_reg_n is acknowledged no earlier than the eighth
     // clk_reg edge: two leave the reset synchronizer, two bring the core's low acknowledge through
