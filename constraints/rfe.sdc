@@ -74,18 +74,27 @@ if {$rfe_mode eq "flow"} {
 } else {
     set link_hold_min 0.0
 }
+# input setup against the same neighbours' trees: their launch at 3.0 ns comes up to 0.36 ns after
+# this block's register mean at the slow corner, so the flow's own mode times the inputs' setup
+# against a launch 0.4 ns later than the link budgets count it. Hold repair then leaves a delay off
+# an input net whose other loads, such as a clock gate's enable, lack the setup slack for it.
+if {$rfe_mode eq "flow"} {
+    set link_setup_extra 0.4
+} else {
+    set link_setup_extra 0.0
+}
 
 # command link, west
 set cmd_inputs [get_ports {cmd_valid cmd_data[*]}]
 set_input_delay {*}$core_outside -min 0.0 $cmd_inputs
-set_input_delay {*}$core_outside -max $cmd_budget $cmd_inputs
+set_input_delay {*}$core_outside -max [expr {$cmd_budget + $link_setup_extra}] $cmd_inputs
 set_output_delay {*}$core_outside -min $link_hold_min [get_ports cmd_ready]
 set_output_delay {*}$core_outside -max $cmd_budget [get_ports cmd_ready]
 
 # video link, east
 set vid_outputs [get_ports {vid_valid vid_data[*] vid_last}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports vid_ready]
-set_input_delay {*}$core_outside -max $vid_budget [get_ports vid_ready]
+set_input_delay {*}$core_outside -max [expr {$vid_budget + $link_setup_extra}] [get_ports vid_ready]
 set_output_delay {*}$core_outside -min $link_hold_min $vid_outputs
 set_output_delay {*}$core_outside -max $vid_budget $vid_outputs
 
