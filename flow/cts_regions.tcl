@@ -6,10 +6,49 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::rfe_stage_master [[ord::get_db] findMaster sg13g2_buf_16]
 set ::rfe_stage_length 450.0
+set ::rfe_stage_points [dict create]
+# the macros' hard keepouts, in um
+set ::rfe_keepouts {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend ::rfe_keepouts [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+
+# A stage whose point lies in a macro's keepout is moved out by the shortest way, which keeps it on
+# the side of the macro that its path runs along. Legalization would otherwise move it to the
+# nearest free row that it finds, which can lie across the macro.
+proc clock_stage_point {x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set w [expr {[$::rfe_stage_master getWidth] / double($dbu)}]
+    set h [expr {[$::rfe_stage_master getHeight] / double($dbu)}]
+    for {set round 0} {$round < 4} {incr round} {
+        set moved 0
+        foreach box $::rfe_keepouts {
+            lassign $box x0 y0 x1 y1
+            if {$x < $x1 && $x + $w > $x0 && $y < $y1 && $y + $h > $y0} {
+                set exits [list [list [expr {$x - ($x0 - $w)}] [expr {$x0 - $w}] $y] \
+                    [list [expr {$x1 - $x}] $x1 $y] \
+                    [list [expr {$y - ($y0 - $h)}] $x [expr {$y0 - $h}]] \
+                    [list [expr {$y1 - $y}] $x $y1]]
+                lassign [lindex [lsort -real -index 0 $exits] 0] distance x y
+                set moved 1
+            }
+        }
+        if {!$moved} {
+            break
+        }
+    }
+    return [list $x $y]
+}
 
 proc clock_stage {name x y input_net} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    lassign [clock_stage_point $x $y] x y
+    dict set ::rfe_stage_points $name [list $x $y]
     set inst [odb::dbInst_create $block $::rfe_stage_master $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
@@ -100,6 +139,19 @@ dict for {bank box} $banks {
         lassign $box x0 y0 x1 y1
         set upper_y0 [lindex [dict get $banks [expr {$bank + 1}]] 1]
         dict set regions channel[expr {$bank / 2}] [list $x0 $y1 $x1 $upper_y0]
+    }
+}
+# The gated branches also use the gaps between neighbouring pairs of one column (banks 1 and 2, 5
+# and 6), which hold two free rows. A gated branch's registers there are fed along the gap from the
+# spine, not from the nearest channel round a bank.
+set gated_regions $regions
+dict for {bank box} $banks {
+    if {$bank % 2 == 1 && [dict exists $banks [expr {$bank + 1}]]} {
+        lassign $box x0 y0 x1 y1
+        lassign [dict get $banks [expr {$bank + 1}]] upper_x0 upper_y0
+        if {abs($upper_x0 - $x0) < 1.0 && $upper_y0 > $y1} {
+            dict set gated_regions gap[expr {$bank / 2}] [list $x0 $y1 $x1 $upper_y0]
+        }
     }
 }
 
@@ -268,7 +320,8 @@ foreach iterm $gate_pins {
     # with the clock gate, at the box's centre. Where a bank lies between a gate's sinks, those
     # points fall inside banks and are moved to the nearest free row, which can be the gap on the
     # far side of a bank from their registers. Such a gate's sinks are split by region like the
-    # port net's, each group fed from the gate by sg13g2_buf_16 stages along the free regions.
+    # port net's, with the gaps between pairs as regions of their own, each group fed from the gate
+    # by sg13g2_buf_16 stages along the free regions.
     set gated_net [[$gate findITerm GCLK] getNet]
     set groups [dict create]
     set box_y0 1e9
@@ -280,7 +333,7 @@ foreach iterm $gate_pins {
             continue
         }
         lassign [inst_centre [$load getInst]] x y
-        dict lappend groups [nearest_region $regions $x $y] $load
+        dict lappend groups [nearest_region $gated_regions $x $y] $load
         set box_x0 [expr {min($box_x0, $x)}]
         set box_x1 [expr {max($box_x1, $x)}]
         set box_y0 [expr {min($box_y0, $y)}]
@@ -307,8 +360,8 @@ foreach iterm $gate_pins {
             set ys [expr {$ys + $y}]
         }
         set group_centre [clamp_point [list [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]] \
-            [dict get $regions $group_region]]
-        set path [region_path $regions $region $centre $group_region $group_centre]
+            [dict get $gated_regions $group_region]]
+        set path [region_path $gated_regions $region $centre $group_region $group_centre]
         set tap_net [clock_chain clock_gate${gate_index}_$group_region $path $head_net]
         foreach load $loads {
             $load disconnect
