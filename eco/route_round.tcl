@@ -207,7 +207,7 @@ if {[dict size $over] || [llength $pairs] || [dict size $clock_drivers] || $hold
 
     # SRAM leads on the arrivals after the resizes
     set pairs [lead_pairs]
-    puts "eco_route: [llength $pairs] pairs with their SRAM lead within 0.03 ns of 1.3 ns or over: $pairs"
+    puts "eco_route: [llength $pairs] pairs with their SRAM lead within 0.03 ns of either end of 1.0 to 1.3 ns or past it: $pairs"
     set plan [lead_plan $pairs]
     set stages [lead_apply $plan]
 

@@ -1,7 +1,9 @@
 # The SRAM clock lead of each pair on routed and extracted wires, and the edit that brings a lead
-# near or over the upper end of 1.0 to 1.3 ns back inside: a delay stage ahead of the pair's SRAM
+# near or past either end of 1.0 to 1.3 ns back inside: a delay stage ahead of the pair's SRAM
 # clock pins, of one of three drives, or a new drive for one of the two stages ahead of them,
-# whichever leaves the lead furthest inside, or both where neither alone keeps the margin. Shared
+# whichever leaves the lead furthest inside at both ends, or both where neither alone keeps the
+# margin. A delay stage shortens the lead and a stronger stage ahead of the SRAM clock pins
+# lengthens it. Shared
 # by the frozen flow's routed repair and the ECO's routing round; the caller sets ::sram_lead_log,
 # the prefix of its messages.
 set ::sram_lead_resized {}
@@ -43,16 +45,16 @@ proc derates {on} {
     }
 }
 
-# pairs whose lead lies within 0.03 ns of the target's upper end, or over it, because the late kit's
+# pairs whose lead lies within 0.03 ns of either end of the target, or past it: the late kit's
 # capacitance and the rerouted clock leaves of the swapped scan flops slow the register tree more than
-# the SRAM branch
+# the SRAM branch, and a resized or split clock driver moves a pair's registers against its SRAMs
 proc lead_pairs {} {
     derates 0
     set pairs {}
     for {set pair 0} {$pair < 4} {incr pair} {
         lassign [sram_lead $pair] least most margin
         puts [format "$::sram_lead_log: pair%d SRAM lead %.3f to %.3f ns" $pair $least $most]
-        if {$margin < 0.03 && 1.3 - $most < $least - 1.0} {
+        if {$margin < 0.03} {
             lappend pairs $pair
         }
     }
