@@ -121,7 +121,7 @@ simulated; the cover column names what has been run here since.
        was first sampled ends with read data 0, one taken since is withdrawn
        and waits. After a register-side reset no access starts until the
        core's acknowledge is low. Both resets have a minimum length of 100 ns.
-     - bench run ``+test=reset_sweep`` (each reset in every cycle of a register transfer at 100 ns, no repeated or invented access; it judges the core reset by the time of assertion, not by ``clk_reg`` edge, and misses as listed), ``+test=resets``, and the extra bench's assertion that ``start`` and ``abandon`` change only at ``clk_reg`` edges
+     - bench run ``+test=reset_sweep`` (each reset in every cycle of a register transfer at 100 ns, the core reset's outcome judged by ``clk_reg`` edge from the first edge that samples it, every outcome reached, no repeated or invented access), ``+test=resets``, and the extra bench's assertion that ``start`` and ``abandon`` change only at ``clk_reg`` edges
    * - S2
      - A lost second trapezoid word makes the next trapezoid's first word be
        dropped as out of position, so its second word completes the earlier

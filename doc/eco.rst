@@ -178,16 +178,15 @@ than the SRAM branch, and in run r16 pairs 0 and 3 ended at 1.301 and
 1.318 ns against the 1.0 to 1.3 ns target, while the swap stage, on the start
 database's wires, still read pair 3 at 1.226 ns. The round reads each pair's
 lead as the clock figures read it (slow corner, extracted wires, no
-on-chip-variation derates). A pair within 0.03 ns of the upper end gets the edit, among a delay
+on-chip-variation derates). A pair within 0.03 ns of either end gets the edit, among a delay
 stage ahead of its two SRAM clock pins as ``sg13g2_buf_4`` (about 0.135 ns),
 ``_8`` or ``_16`` and a new drive for one of the two stages ahead of the SRAM
 clock pins among ``sg13g2_buf_4``, ``_8`` and ``_16``, that leaves the lead
 furthest inside the target, if any edit improves it (``flow/sram_lead.tcl``,
 shared with the frozen flow's routed repair); where no single edit keeps the
 0.03 ns margin at both ends, a stage together with a new drive is taken if it
-does better. Until run r24 the stage, of
-``sg13g2_buf_4`` only, was taken whenever it improved the lead at all, which
-left pair 2 of r23's ECO database at 1.027 ns. On r16's ECO database the round took the pairs from
+does better. A delay stage shortens the lead, and a stronger stage ahead of
+the SRAM clock pins lengthens it. On r16's ECO database the round took the pairs from
 1.118-1.301, 1.216-1.292, 1.222-1.293 and 1.227-1.318 ns to 1.090-1.273,
 1.083-1.158, 1.086-1.158 and 1.090-1.181 ns after rerouting (three stages and
 one resized stage, nine nets routed again).

@@ -323,15 +323,15 @@ clock tree is built the file is read again with ``::clock_tree_built`` set, so
 that the port delays count from the mean clock arrival at the registers.
 
 In the flow's own mode the minimum output delay of ``cmd_ready`` and the video
-outputs is -0.3 ns, so that the flow repairs their hold against a capture
-0.3 ns later than the link budgets count it. The neighbours' trees may reach
-3.0 ns at the slow corner, later than this block's register mean, and on run
-r12's database these outputs missed hold against them at the fast corner by
-up to 0.005 ns with sign-off's extraction (``scripts/port_timing.tcl``). In
-run r16 a margin of 0.2 ns left ``cmd_ready`` 0.007 ns short: the
-neighbours' tree stood 0.211 ns after the early (derated) arrival of the
-register that the budgets count from. Sign-off's modes keep the budgets of
-the table below.
+outputs is -0.3 ns, and the maximum input delay of the command inputs and
+``vid_ready`` is 0.4 ns over its link budget. The neighbours' trees may reach
+3.0 ns at the slow corner, up to 0.36 ns after this block's register mean, so
+the flow repairs output hold against a capture 0.3 ns later and input setup
+against a launch 0.4 ns later than the link budgets count them, as the own
+port check (``scripts/port_timing.tcl``) times the ports. With input setup so
+counted, hold repair keeps its delays off an input net whose other loads lack
+the setup slack for them, as the enable of a clock gate near the root does.
+Sign-off's modes keep the budgets of the table below.
 
 .. list-table::
    :header-rows: 1
@@ -434,10 +434,14 @@ hub alone drove eight trunk heads over 0.36 pF, and its far loads read
 0.129 ns of slew at the typical corner. A clock gate
 whose registers lie on both sides of a bank feeds a tap in each region that
 holds them, through ``sg13g2_buf_16`` chains that follow the free regions, and
-each tap gets a tree of its own: in run r23 pair 1's registers lay in its
-channel, the spine, the west zone and channel 0, the builder put the gate and
-its branch points in the 16 um gap between banks 1 and 2, and the routed
-branch detoured round bank 2 (run record "r21 to r23"). Such taps are first
+each tap gets a tree of its own. For these branches the 16 um gaps between
+neighbouring pairs of one column (banks 1 and 2, 5 and 6) count as regions
+too, fed along the gap from the spine, so that a gated register there is not
+fed from the nearest channel round a bank. A trunk or chain stage whose point
+lies in a macro's keepout is moved out by the shortest way before
+legalization, which keeps it on the side of the macro that its path runs
+along, and the tree step's log names every stage that legalization then moves
+more than 20 um. Such taps are first
 brought to the latest of them, and the branches are then held within 80 ps of
 the latest one (``cts_balance.tcl``). Trial t7 at the tree step read the
 worst clock-pin slew at 0.107 ns at the typical corner on the estimate,

@@ -239,39 +239,36 @@ The plusargs are those of the bench section of the design description, and
        tile and mask in use, and the two throughput figures.
      - R3
 
-In the reset sweep, an access counts as taken by the block once
-``reg_req`` has been high at two ``clk_reg`` rising edges (the bridge
-registers the request, then raises its request level). For ``rst_core_n``
-alone the bench then expects one of three outcomes, chosen by the times at
-the ports:
+In the reset sweep, an access counts as open once ``reg_req`` has been high
+at two ``clk_reg`` rising edges (the bridge registers the request, then
+raises its request level). For ``rst_core_n`` alone the bench judges the
+access by ``clk_reg`` edge, as the Interface (Resets) gives its outcome:
+E is the first ``clk_reg`` edge after the assertion, or either of two edges
+where the assertion falls on an edge (within 10 ps of it).
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Expected
-   * - ``reg_ack`` rose before ``rst_core_n`` fell
-     - the access completed, and a read returns the register's value
-   * - taken, ``reg_ack`` not yet high
-     - ``reg_ack`` rises while ``rst_core_n`` is still low, with
-       ``reg_rdata`` 0
-   * - not yet taken
+   * - ``reg_ack`` rose before ``rst_core_n`` fell, or at E or E + 1
+     - the access completed, and a read returns the register's value (a
+       write is then lost with the registers)
+   * - open before E, no ``reg_ack`` by E + 1
+     - ``reg_ack`` rises exactly at E + 2, with ``reg_rdata`` 0; the effect
+       is lost
+   * - opens at E or later
      - ``reg_ack`` stays low until the core is out of reset, then the access
        is performed once and a read returns the register's value
 
-These cases are chosen by the moment of assertion, while the Interface
-(Resets) gives the outcome by ``clk_reg`` edge, counted from the edge E at
-which the register side's synchronizer first samples the reset. The two
-differ in two places. An access taken before E with no ``reg_ack`` by
-E + 1 gets it at E + 2, more than 100 ns after the assertion and so after a
-reset of the minimum length has ended, and a read whose ``reg_ack`` rises at
-E or E + 1 returns the register's value. The sweep therefore fails on the RTL, with 11 of
-its 40 core resets out of line, and stands as a listed miss until its cases
-follow the Interface.
+The run fails if any of the last three outcomes is never reached. With seed
+9, sign-off's bench run on the RTL of commit 648bef2 gives 14 accesses
+completed before the assertion, 11 at E or E + 1, 5 at E + 2 with read data
+0, and 10 performed after the reset.
 
 After every reset the bench reads ``IRQ_ENABLE``. After a core reset it must
-hold 0, or the written 3 when the write was not yet taken, so a write is never
-lost, repeated or replayed. After ``rst_reg_n`` alone it must be 0 or 3 (3 when
+hold 0, or the written 3 when the write opened at E or later, so a write is
+never lost, repeated or replayed. After ``rst_reg_n`` alone it must be 0 or 3 (3 when
 the write completed), and a read leaves it 0. ``reg_ack`` stays low for six
 ``clk_reg`` cycles after every reset, so no access is invented. A new write of
 1 is then read back as 1, so nothing from before the reset lands later.
