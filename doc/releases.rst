@@ -38,11 +38,10 @@ and pin order.
      - 38.65 and 39.56 mW
    * - 1.2, after the register bridge repair
      - not made
-     - r42 and r43 (6e32283)
-     - ``SIGNOFF OPEN rfe`` (reset sweep), ``clock-figures`` and
-       ``port-timing`` miss
-     - ``SIGNOFF OPEN rfe_eco`` (reset sweep), ``eco-clock`` misses
-     - 38.59 and 39.54 mW
+     - r44 and r45 (fd68a9f)
+     - ``SIGNOFF PASS rfe``, every own check passed
+     - ``SIGNOFF PASS rfe_eco``, every ECO check passed
+     - 39.01 and 40.01 mW
 
 Power is read on the testbench's sustained workload run (``+test=workload
 +seed=10``) at the typical corner, by sign-off's classes.
@@ -439,15 +438,15 @@ databases) and the view and pin-order checks passed on both. The round now
 reads the banned-cell list; that commit has had no full run.
 
 Since r36 the RTL changed in two places (commit d9ae200), so both databases
-were laid out again (run record "r38 to r43: register bridge reset and
-buffer ownership repair"):
+were laid out again (run records "r38 to r43: register bridge reset and
+buffer ownership repair" and "r44 and r45: locked reset sweep, port setup,
+gated chains and SRAM leads"):
 
 - The register bridge takes both edges of ``rst_core_n`` through a two-flop
   synchronizer on its own reset, and withdraws a request that opened after
   the reset was first sampled. The Interface (Resets) gives the outcome of a
-  request near a core reset by ``clk_reg`` edge. The testbench's reset sweep
-  judges it by the moment of assertion and fails 11 of its 40 core resets,
-  so bench, gate simulation, coverage and mutants stand open.
+  request near a core reset by ``clk_reg`` edge, and the testbench's reset
+  sweep judges it so (648bef2).
 - The band state and both buffers' ownership change at one ``clk_core``
   edge, so ``STATUS`` never shows an open band's buffer free.
 - ``rst_core_n`` has a zero input delay on ``clk_reg``, so that its path
@@ -456,11 +455,16 @@ buffer ownership repair"):
   of their own on their side (f179028), the routed repair gives a driver
   still over its limit the next drive (6e32283), and the ECO routing round
   splits a clock driver that has no stronger size (6db91a7).
+- The flow's own mode times input setup against the neighbours' later
+  launch (ab12330), the tree step feeds a gated branch's registers between
+  two pairs along the gap and keeps its stages out of the macros' keepouts
+  (6c8ec16), and the SRAM lead edit serves either end of the window
+  (fd68a9f).
 
-Runs r42 and r43 (6e32283) gave ``SIGNOFF OPEN rfe`` with only the reset sweep's rows
-open, setup +0.324 ns, hold at fast +0.046 ns, 38.59 mW and 598,356 um². Its
-own clock check misses a typical clock slew of 0.139 ns at a chain stage's
-input and its port check a video setup of -0.005 ns against the neighbours'
-tree. Its ECO, r43, gave ``SIGNOFF OPEN rfe_eco`` with no banned cell, hold at fast +0.047 ns, 39.54 mW and
-622,539 um², and ``eco-clock`` misses (pair 3's lead 1.015 ns, typical
-clock slew 0.126 ns). Release 1.2 is not made.
+Runs r44 and r45 (fd68a9f) gave ``SIGNOFF PASS rfe`` with every own check
+passed, setup +0.174 ns, hold at fast +0.007 ns, 39.01 mW and 599,775 um²,
+and ``SIGNOFF PASS rfe_eco`` with every ECO check passed, no banned cell,
+setup +0.619 ns, hold at fast +0.042 ns, 40.01 mW and 624,437 um² (run
+record "r44 and r45"). ``signoff run --release``, the hand-off views and the
+pin-order check have not been run on these databases, and release 1.2 is
+not made.

@@ -460,8 +460,8 @@ the first synthesis to come nearest the planned 31,000 instances, and is 1:
 the count without buffers and ties was 28,283 with one stepper, 33,825 with
 two and 39,282 with three (run record r01).
 
-The 31,000 was an estimate. The routed frozen block has 35,260 standard-cell
-instances and ten SRAMs (run r42), counted as integration counts them, with
+The 31,000 was an estimate. The routed frozen block has 35,374 standard-cell
+instances and ten SRAMs (run r44), counted as integration counts them, with
 fill left out:
 
 .. list-table::
@@ -474,15 +474,15 @@ fill left out:
    * - scan flops
      - 4,982
    * - clock tree
-     - 1,398
+     - 1,512
    * - timing repair buffers
-     - 4,640
+     - 4,674
    * - hold buffers
-     - 281
+     - 223
    * - tie cells (each shared by up to eight constant inputs)
-     - 1,329
+     - 1,337
    * - antenna diodes
-     - 192
+     - 208
 
 Until release 1.1 every constant input had a tie cell of its own, 6,426 in
 all, and the block had 40,486 standard cells (run r29). Placement now shares

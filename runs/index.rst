@@ -444,3 +444,23 @@ Runs
      - 0
      - 622,539
      - r38_signoff.rst
+   * - r44
+     - fd68a9f
+     - frozen to sign-off from an empty build: SIGNOFF PASS rfe, every own check passes
+     - +0.174
+     - 0.000
+     - +0.007 (fast)
+     - 0
+     - 0
+     - 599,775
+     - r44_signoff.rst
+   * - r45
+     - fd68a9f (on r44's frozen database)
+     - ECO to sign-off: SIGNOFF PASS rfe_eco, every ECO check passes, no banned cell
+     - +0.619
+     - 0.000
+     - +0.042 (fast)
+     - 0
+     - 0
+     - 624,437
+     - r44_signoff.rst
