@@ -465,6 +465,6 @@ Runs r44 and r45 (fd68a9f) gave ``SIGNOFF PASS rfe`` with every own check
 passed, setup +0.174 ns, hold at fast +0.007 ns, 39.01 mW and 599,775 um²,
 and ``SIGNOFF PASS rfe_eco`` with every ECO check passed, no banned cell,
 setup +0.619 ns, hold at fast +0.042 ns, 40.01 mW and 624,437 um² (run
-record "r44 and r45"). ``signoff run --release``, the hand-off views and the
-pin-order check have not been run on these databases, and release 1.2 is
-not made.
+record "r44 and r45"). In a checkout of d63b73a holding these databases,
+``signoff run --release`` passed on both (29 and 30 checks), and the view
+and pin-order checks passed on both. Release 1.2 is not made.

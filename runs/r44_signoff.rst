@@ -183,6 +183,18 @@ Results
 Left as they are: the frozen hold at fast, +0.007 ns on one scan hop, and
 the earliest port register at slow, 2.637 ns against 2.63 ns with the
 margin, both inside sign-off's limits; the ECO round's lead readings on
-placement estimates, 0.06 ns under the extraction for pair 0. ``signoff run
---release``, the hand-off views and the pin-order check were not run on
-these databases.
+placement estimates, 0.06 ns under the extraction for pair 0.
+
+Release bars and views
+----------------------
+
+In a checkout of d63b73a holding a copy of r45's build folder (both
+databases, without sign-off's output), ``signoff run signoff/rfe.toml
+--release`` read ``SIGNOFF PASS rfe: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults`` and ``signoff run signoff/rfe_eco.toml -D
+start=base --release`` read ``SIGNOFF PASS rfe_eco: 30 passed; not
+applicable: lock, rebuilt, levels, faults``. ``make views-check
+pin-order-check`` passed on both databases: 305 signal pins in the LEF and
+reached from the die edge, the SDC of each mode timing as the block's
+constraints (func worst setup 0.1740 and 0.6195 ns), 50 Liberty arcs at
+each corner within 0.010 ns of the block, and the pin order held.

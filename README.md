@@ -62,9 +62,11 @@ ownership change at one `clk_core` edge (commit d9ae200); the Interface
 `clk_reg` edge, and the testbench's reset sweep judges it so. No functional
 ECO or metal patch is used: both databases are laid out from the RTL, and no
 ECO or patch script stands outside the build. Runs r44 and r45 give
-`SIGNOFF PASS` for both databases with every own check passed;
-`signoff run --release`, the hand-off views and the pin-order check have
-not been run on them. The release notes (`doc/releases.rst`) give each
+`SIGNOFF PASS` for both databases with every own check passed. In a
+checkout of d63b73a holding their databases, `signoff run --release` passed
+on both (29 and 30 checks), and `make views-check pin-order-check` passed on
+both (LEF, pin access, SDC of each mode, Liberty at three corners against
+the block, pin order). The release notes (`doc/releases.rst`) give each
 release's changes, runs and results; releases 1.0 and 1.1 rebuild from
 their own commits.
 
